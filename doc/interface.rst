@@ -337,6 +337,10 @@ Where requests meet
        a coil that the estimator is updating can be overwritten by the
        estimator's write-back; the order is free. Clear ``CTRL.EST_EN`` and
        wait for ``STATUS.EST_BUSY`` low before writing these windows.
+   * - Estimator write-back against the next sweep after an overrun
+     - Coils already issued when the next beat 0 arrives still write back
+       while that sweep reads R and L, so the sweep may use the old or the
+       new estimate of such a coil, whole; the order is free.
    * - APB against a sweep on loop state, regressor or reference banks
      - The APB access waits until the SRAM has a free cycle, at the latest
        until the sweep ends.
@@ -354,7 +358,7 @@ Where requests meet
      - A load in the cycle of the row's shadow write takes the new duties.
    * - Carrier sync against a load
      - A rising edge of ``carrier_sync`` at edge t makes ``cnt`` 0 in cycle
-       t+1, which is a load event for every group whose offset is 0. The
+       t+3, which is a load event for every group whose offset is 0. The
        load events that the old count would have made after cycle t do not
        happen.
    * - Configuration written mid-operation
@@ -362,12 +366,15 @@ Where requests meet
        The per-sweep values (``VLIMIT``, ``DMAX``, ``VDT``, ``VBUS_FLOOR``,
        ``PWM_PEAK`` for the duty word) are sampled when beat 0 is accepted
        and hold for that sweep. ``PWM_PEAK``, ``PWM_DEADTIME``,
-       ``GROUP_OFFSET`` and ``W_TICK`` act on the carrier and gates at once;
+       ``GROUP_OFFSET`` and ``W_TICK`` act on the carrier and gates within
+       three cycles of the write, and a load event in those cycles can move;
        change them with ``PWM_EN`` low. Estimator registers act on the next
        coil issued.
    * - ``CTRL.INIT`` during a sweep
-     - Initialization starts when the sweep has drained, and both ready
-       signals are low from the write until it ends.
+     - Initialization starts when the sweep has drained. The sweep in
+       progress keeps taking its sample beats; beat 0 of the next sweep and
+       every reference beat are held off from the write until
+       initialization ends.
    * - Access during a core reset or initialization
      - Registers and memories answer PSLVERR with no effect while the core
        is in reset or initializing after reset. After ``CTRL.INIT``,

@@ -177,8 +177,8 @@ active bank, computes the commanded change
 
 where ``i_r_active[k]`` is zero if the active bank is empty, and writes the
 word {dI, v_e, i_r} to coil k of the fill bank. It also latches the changes
-of coils 0 to 8 into a standby window as it writes them, so a sweep never
-waits for preload reads.
+of coils 0 to 7 into a standby window as it writes them, so a sweep never
+waits for preload reads. Coil 8's change comes with the second read of slot 0.
 
 A complete set becomes active at the next beat 0 only if its last write
 landed before that sweep's first read of the bank. The cut-off is stated at
@@ -186,7 +186,10 @@ the ports: a set whose ``ref_last`` is accepted in cycle t is used by a sweep
 whose beat 0 is accepted in cycle t+5 or later. A sweep whose beat 0 is
 accepted in cycle t+4 or earlier uses the previous active bank. At the swap
 the fill bank becomes active and fresh, the old active bank becomes the empty
-fill bank, and the standby window is copied into the coupling window.
+fill bank, and the standby window is copied into the coupling window. During
+that sweep the reference input writes zero to all 64 words of the new fill
+bank, so a later set that ends early leaves the coils it did not reach at
+zero.
 
 ``ref_ready`` is low:
 
@@ -217,6 +220,31 @@ to its shadow write, which gives 143.
 
 A coil's slot starts only when its current has been accepted (beat
 1+floor(k/4)), so gaps in the sample stream delay the slots behind them.
+
+The loop pipeline of coil k counts from its phase-0 read request in cycle R:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - R
+     - read loop state, gains, coupling, parameters and active reference
+   * - R+1
+     - read the active reference of coil k+8
+   * - R+3
+     - read data in the capture registers, error, first products
+   * - R+6
+     - regressor write (``regr_written``)
+   * - R+7
+     - voltage limit and deadtime compensation
+   * - R+10
+     - bus-voltage scaling and duty clamp
+   * - R+13
+     - loop state write, and the row's shadow write when k mod 8 = 7
+
+A sweep with samples offered every cycle therefore writes row 7's shadows in
+cycle 141, or 142 when beat 0 falls on phase 1.
 
 SRAM use per slot
 ~~~~~~~~~~~~~~~~~
@@ -366,6 +394,8 @@ Integrator with anti-windup:
     demand.
 14. ``x' = 0`` if ``hold_int``, else ``sat(x + inc, 20)``. ``hold_int`` is
     high when ``CTRL.PWM_EN`` is low or ``floor_hold`` holds for this sweep.
+    Like the other per-sweep values, ``PWM_EN`` is sampled for ``hold_int``
+    when beat 0 is accepted.
 
 Loop state write-back: ``x'``, ``i_p' = i_m``,
 ``v1' = sat((vc - v_e) >>> 2, 14)``, ``v2' = v1``. The stored applied
@@ -386,10 +416,12 @@ group g:
 * ``phi1 = (i_m + i_p) >>> 1``
 * ``phi2 = sat((i_m - i_p) << 3, 16)``
 * ``ya = v2 + (((v1 - v2) * w_g) >>> 6)``, ``y = sat(ya << 2, 16)``
-* ``valid`` is high only if: the coil's current arrived in this sweep and in
-  the previous one (no truncated sweep in either), the gates were not held
-  low at any time during the interval (``held`` from the PWM is low), and
-  this is not the first sweep after reset or ``CTRL.INIT``.
+* ``valid`` is high only if: the coil's current arrived in this sweep, the
+  previous sweep was not truncated, the gates were not held low at any time
+  during the interval (``held`` from the PWM is low), and this is not the
+  first sweep after reset or ``CTRL.INIT``. A coil whose current arrived
+  before a truncation in this sweep is therefore valid, because its
+  regressor may be written before the truncating beat arrives.
 
 The factor 8 on ``phi2`` gives the current change a useful range, so ``L``
 holds L/T with an LSB of 2^-12 ohm while ``phi2`` counts 2^-13 A.
@@ -445,7 +477,7 @@ Schedule
 
 ``ESTIMATOR_MULTIPLIERS`` (1 or 2) sets the number of 24x24 multipliers. A
 new coil is issued every 24 cycles with one multiplier and every 12 with two,
-and coils overlap (two in flight with one multiplier, up to four with two).
+and coils overlap (three in flight with one multiplier, five with two).
 The divider accepts a new operand at the coil rate. The per-coil schedule
 (cycle of every read, product, division and write) is given in the estimator
 schedule table below. A pass starts when the regressor of coil 0 of the
@@ -463,8 +495,149 @@ two consecutive coils in the last complete pass.
 
 .. _estimator-schedule:
 
-Estimator schedule table: to be filled in with the implemented cycle of
-every read, product, division and write for both settings.
+Estimator schedule table
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every coil follows the schedule below, counted from its issue cycle (cycle
+0, a phase-1 cycle). A product whose operands are selected in cycle t is
+available in cycle t+3, and the second product of a sum, or a product with a
+stored term added, completes in the same cycle as a single product. The
+estimator registers (``EST_LAMBDA``, ``EST_INV_LAMBDA``, ``EST_EXC_TH`` and
+``EST_P_CEIL``) are sampled in cycle 0 and used for the whole coil.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Product started
+     - Other steps
+   * - 0
+     -
+     - read requests for the regressor, parameter and covariance words
+   * - 3
+     -
+     - read data taken from the capture registers
+   * - 4
+     - p11 * phi1
+     - skip decision (``valid`` and excitation)
+   * - 5
+     - p12 * phi2, plus the previous product
+     -
+   * - 6
+     - p12 * phi1
+     -
+   * - 7
+     - p22 * phi2, plus the previous product
+     -
+   * - 8
+     - th1 * phi1
+     - g1
+   * - 9
+     - th2 * phi2, plus the previous product
+     -
+   * - 10
+     - phi1 * g1
+     - g2
+   * - 11
+     - phi2 * g2, plus the previous product
+     -
+   * - 12
+     -
+     - yh and e
+   * - 14
+     -
+     - s
+   * - 15
+     -
+     - den, loaded into the divider
+   * - 16 to 37
+     -
+     - division, one quotient bit per cycle
+   * - 38
+     - g1 * rd
+     - last quotient bit and the limit give rd
+   * - 39
+     - g2 * rd
+     -
+   * - 41
+     - k1 * g1, negated, plus p11 * 2^16
+     - k1
+   * - 42
+     - k2 * g2, negated, plus p22 * 2^16
+     - k2
+   * - 43
+     - k1 * g2, negated, plus p12 * 2^16
+     -
+   * - 44
+     - q11 * INV_LAMBDA
+     - q11
+   * - 45
+     - q22 * INV_LAMBDA
+     - q22
+   * - 46
+     - q12 * INV_LAMBDA
+     - q12
+   * - 47
+     - k1 * e, plus th1 * 2^15
+     - a11 compared with ``EST_P_CEIL``
+   * - 48
+     - k2 * e, plus th2 * 2^15
+     - a22 compared, step 11 decided, p11' and p22'
+   * - 49
+     - p11' * p22'
+     - sat(b12, 24)
+   * - 50
+     -
+     - th1'
+   * - 51
+     - sat(b12, 24) squared, less the step 13 threshold
+     - th2'
+   * - 52
+     -
+     - threshold p11' p22' - ((p11' p22') >> 4)
+   * - 54
+     -
+     - p12'
+   * - 56
+     -
+     - write requests for the parameter and covariance words, unless skipped
+
+The terms with 2^16 carry 2^16 - 1 in their low bits, so that the negated
+product gives exactly p - ((k*g) >>> 16). Step 13 squares sat(b12, 24) rather
+than b12: a b12 outside the 24-bit range fails the bound, and so does its
+saturated value, so the outcome is the same.
+
+One multiplier and one divider form a lane. With two multipliers there are
+two identical lanes and coils alternate between them, lane 1 issuing 12
+cycles after lane 0. The issue slots form a fixed grid. A coil whose
+regressor has not yet been written waits for the next slot, and a skipped
+coil keeps its slot, so ``EST_COIL_CYCLES`` reads the issue interval in
+normal operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - ``ESTIMATOR_MULTIPLIERS`` = 1
+     - ``ESTIMATOR_MULTIPLIERS`` = 2
+   * - Issue interval (cycles)
+     - 24
+     - 12
+   * - Issue cycles, modulo 24
+     - 0
+     - 0 and 12
+   * - Write cycles, modulo 24
+     - 8
+     - 8 and 20
+   * - Coils in flight
+     - 3
+     - 5
+   * - Multiplier cycles used per 24 cycles
+     - 20
+     - 20 in each lane
+   * - First issue to last write of a pass (cycles)
+     - 1,568
+     - 812
 
 PWM
 ---
@@ -483,8 +656,23 @@ The valley is ``ph_g = 0`` and the peak ``ph_g = PEAK``. With PEAK = 1666
 the carrier runs at 39.9 kHz and two sweeps fall in each period.
 
 A rising edge on ``carrier_sync`` restarts the counter: if ``carrier_sync``
-is low at edge t-1 and high at edge t, ``cnt`` is 0 in cycle t+1 (the input
-is registered once at the pin, then compared with its previous value).
+is low at edge t-1 and high at edge t, ``cnt`` is 0 in cycle t+3. The input
+is registered at the pin, carried to the PWM band in a second register,
+compared there with its previous value, and the restart is registered once
+more before it reaches the counter and the group pipelines, because the pin
+and the PWM band are on opposite edges of the die.
+
+The triangles, load events and gate thresholds come from a two-stage
+pipeline that works ahead of the cycle that uses them, so a write to
+``PWM_PEAK``, ``PWM_DEADTIME`` or ``GROUP_OFFSET`` reaches them three cycles
+after it takes effect, while ``cnt`` follows ``PWM_PEAK`` at once. In those
+three cycles, and in the first two cycles after reset, the gate thresholds
+and load events may follow neither the old nor the new values. Change these
+registers only with ``CTRL.PWM_EN`` low, and note that a load event in the
+settling cycles can still move a row's load, and with it ``w_g``, by a few
+cycles. The settings must satisfy PEAK >= 2 and ``OFFSET_g`` < 2*PEAK. Outside
+that range the gate commands may differ from the formulas below, although a
+leg never has both switches on.
 
 Duties
 ~~~~~~
@@ -551,7 +739,9 @@ a+2 (the end of cycle a+1), ``w_g`` takes ``c_g`` if the loaded flag is set
 and 0 otherwise, and the loaded flag clears; a load in cycle a+1 counts for
 the next interval. At the same edge ``held`` takes the value of a flag that
 is set by every cycle up to a+1 with ``pwm_on`` low, and the flag restarts.
-Both values hold from cycle a+2 until the next sweep.
+Both values hold from cycle a+2 until the next sweep. Reset sets ``held``
+and its flag to 1 and clears every ``w_g``, ``c_g``, fresh flag and loaded
+flag.
 
 Clocks, resets and initialization
 ---------------------------------
@@ -588,8 +778,8 @@ flight when the core reset asserts ends with PSLVERR if it had not completed.
 An APB reset alone clears only the APB slave. The core completes or drops
 the access it holds: a write that the core had copied completes, and an
 access that waits for an SRAM is dropped when the request falls. After the
-reset the APB side sends no request until the synchronized core-busy level is
-low, so an old access can never answer a new one.
+reset the APB side sends no request until the synchronized core-idle level is
+high, so an old access can never answer a new one.
 
 Memory initialization
 ~~~~~~~~~~~~~~~~~~~~~
@@ -601,6 +791,9 @@ regressor (so every ``valid`` is low), gains, coupling and both reference
 banks are cleared; the parameter word takes ``R_NOM`` and ``L_NOM`` with p12
 zero, and the covariance word takes ``EST_P_INIT`` on both diagonals and zero
 p12. Both ready signals stay low and APB memory accesses wait until it ends.
+A sweep whose beat 0 was accepted before the ``CTRL.INIT`` write still takes
+its remaining sample beats, because it could not drain otherwise; from the
+write on, only beat 0 of a new sweep and every reference beat are held off.
 No output or sweep ever depends on power-up memory contents.
 
 APB crossing
@@ -615,6 +808,56 @@ acknowledge through a synchronizer, completes the transfer with PREADY, and
 drops the request. The core drops the acknowledge when it sees the request
 fall. A reset that drops a request in flight therefore leaves no partial
 write.
+
+The core copies a request only while ``core_alive`` is high. If the request
+falls before the registers unit has answered, the core pulses
+``creq_cancel`` and the registers unit drops a window access that still
+waits for its SRAM. The core also returns an idle level (no request seen and
+no acknowledge), and the APB side starts a transfer only while it sees this
+level high and the acknowledge low. After an APB reset the idle level reads
+low until its synchronizer has filled, so the first request waits for the
+core to finish or drop the old one. While the synchronized ``core_alive`` is
+low, the APB side answers at once with PSLVERR and sends no request, and a
+transfer in flight when it falls ends with PSLVERR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - ``u_apb.request``
+     - clk_apb
+     - clk_core
+     - synchronizer ``u_apb.u_sync_request``
+   * - ``u_apb.hold_addr``, ``u_apb.hold_wdata``, ``u_apb.hold_write``,
+       ``u_apb.hold_strobe_ok``
+     - clk_apb
+     - clk_core
+     - qualified: copied into ``creq_*`` on the synchronized rising edge of
+       the request
+   * - ``u_apb.ack``
+     - clk_core
+     - clk_apb
+     - synchronizer ``u_apb.u_sync_ack``
+   * - ``u_apb.core_idle``
+     - clk_core
+     - clk_apb
+     - synchronizer ``u_apb.u_sync_idle``
+   * - ``u_apb.resp_rdata``, ``u_apb.resp_error``
+     - clk_core
+     - clk_apb
+     - qualified: loaded into the ``prdata`` and ``pslverr`` registers while
+       the synchronized acknowledge is high
+   * - ``core_alive``
+     - clk_core
+     - clk_apb
+     - synchronizer ``u_apb.u_sync_alive``
+   * - ``irq_core``
+     - clk_core
+     - clk_apb
+     - synchronizer ``u_apb.u_sync_irq``, which drives ``apb_irq``
 
 Timing monitors
 ---------------

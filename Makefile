@@ -1,0 +1,104 @@
+# Akita-CCA build
+
+BUILD_DIR ?= build/flow
+DESIGN_JSON ?= design.json
+GRADE_DIR := build/flow/grade
+OPENROAD := openroad -exit -no_init -threads 4
+YOSYS := yosys
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM := RM_IHPSG13_1P_64x64_c2_bm_bist
+STAMPS := $(BUILD_DIR)/stamps
+export BUILD_DIR
+
+design_field = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; print(" ".join(value) if isinstance(value, list) else value)' $(DESIGN_JSON) $(1)))
+DESIGN_TOP = $(call design_field,top)
+DESIGN_FILES = $(call design_field,files)
+
+KIT_VIEWS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(KIT)/sg13g2_sram/lef/$(SRAM).lef $(wildcard $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_*_1p*V_*.lib) \
+	$(wildcard $(KIT)/sg13g2_sram/lib/$(SRAM)_*.lib)
+SESSION := flow/lib/open.tcl flow/akita_cca/setup.tcl $(GRADE_DIR)/grade.tcl
+CONSTRAINTS := flow/lib/constraints.tcl flow/lib/parasitics.tcl constraints/akita_cca_func.sdc constraints/akita_cca_shift.sdc
+
+.PHONY: all grade synth floorplan pdn place ci-flow check-floorplan clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: check-floorplan
+
+# Rewrite a stage's stamp only when the content of its inputs or the tools change
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); $(YOSYS) -V; openroad -version; } > $@.new 2>&1
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of $(basename $(@F)) changed"; fi
+endef
+
+# Grade
+grade: $(GRADE_DIR)/grade.tcl
+
+build/flow/stamps/grade.hash: scripts/grade/grade.py $(KIT_VIEWS) FORCE
+	$(stamp)
+
+$(GRADE_DIR)/grade.tcl: build/flow/stamps/grade.hash
+	python3 scripts/grade/grade.py --out $(GRADE_DIR)
+
+# Synthesis
+synth: $(BUILD_DIR)/1_synth.odb
+
+$(STAMPS)/synth.hash: $(DESIGN_JSON) $(DESIGN_FILES) flow/lib/synth.tcl flow/akita_cca/setup.tcl $(KIT_VIEWS) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.hash
+	@mkdir -p $(BUILD_DIR)/reports
+	DESIGN_TOP=$(DESIGN_TOP) DESIGN_FILES="$(DESIGN_FILES)" $(YOSYS) -q -l $(BUILD_DIR)/synth.log -c flow/lib/synth.tcl
+
+$(STAMPS)/synth_db.hash: $(BUILD_DIR)/1_synth.v flow/lib/synth_db.tcl $(SESSION) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/1_synth.odb: $(STAMPS)/synth_db.hash
+	$(OPENROAD) -log $(BUILD_DIR)/synth_db.log flow/lib/synth_db.tcl
+
+# Floorplan, scan flops and power grid
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+pdn: $(BUILD_DIR)/3_pdn.odb
+
+$(STAMPS)/floorplan.hash: $(BUILD_DIR)/1_synth.odb flow/lib/floorplan.tcl flow/akita_cca/floorplan.tcl $(SESSION) $(CONSTRAINTS) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.hash
+	$(OPENROAD) -log $(BUILD_DIR)/floorplan.log flow/lib/floorplan.tcl
+
+$(STAMPS)/pdn.hash: $(BUILD_DIR)/2_floorplan.odb flow/lib/pdn.tcl flow/akita_cca/power.tcl $(SESSION) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/3_pdn.odb: $(STAMPS)/pdn.hash
+	$(OPENROAD) -log $(BUILD_DIR)/pdn.log flow/lib/pdn.tcl
+
+# Placement, scan chains and the first timing report
+place: $(BUILD_DIR)/4_place.odb
+
+$(STAMPS)/place.hash: $(BUILD_DIR)/3_pdn.odb flow/lib/place.tcl flow/lib/scan.tcl flow/lib/scan_procs.tcl flow/lib/report.tcl \
+		flow/akita_cca/clock.tcl $(SESSION) $(CONSTRAINTS) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/4_place.odb: $(STAMPS)/place.hash
+	$(OPENROAD) -log $(BUILD_DIR)/place.log flow/lib/place.tcl
+
+# Checks on the placed design
+$(STAMPS)/checks.hash: $(BUILD_DIR)/4_place.odb flow/lib/check_design.tcl flow/lib/scan_procs.tcl scripts/check_floorplan.tcl $(SESSION) \
+		$(CONSTRAINTS) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/reports/checks.txt: $(STAMPS)/checks.hash
+	@for mode in func shift; do \
+		CHECK_MODE=$$mode $(OPENROAD) -log $(BUILD_DIR)/check_$$mode.log flow/lib/check_design.tcl || exit 1; \
+		! grep -E '^\[(WARNING|ERROR) STA-[0-9]+\]' $(BUILD_DIR)/check_$$mode.log || \
+			{ echo "check: FAIL  $$mode: the constraints name an object that does not exist"; exit 1; }; \
+	done
+	$(OPENROAD) -log $(BUILD_DIR)/check_floorplan.log scripts/check_floorplan.tcl
+	@grep -h '^check:' $(BUILD_DIR)/check_func.log $(BUILD_DIR)/check_shift.log $(BUILD_DIR)/check_floorplan.log > $@
+
+check-floorplan ci-flow: $(BUILD_DIR)/reports/checks.txt
+	@cat $(BUILD_DIR)/reports/synth_summary.txt $(BUILD_DIR)/reports/place_summary.txt
+
+clean-flow:
+	rm -rf $(BUILD_DIR)

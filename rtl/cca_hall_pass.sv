@@ -1,0 +1,34 @@
+// Hall sample pass-through
+
+module cca_hall_pass (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         in_valid,
+  input  logic [127:0] in_data,
+  output logic         out_valid,
+  output logic [127:0] out_data
+);
+
+  logic         stage1_valid;
+  logic [127:0] stage1_data;
+  logic         stage2_valid;
+  logic [127:0] stage2_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage1_data  <= '0;
+      stage2_valid <= 1'b0;
+      stage2_data  <= '0;
+    end else begin
+      stage1_valid <= in_valid;
+      stage1_data  <= in_data;
+      stage2_valid <= stage1_valid;
+      stage2_data  <= stage1_data;
+    end
+  end
+
+  assign out_valid = stage2_valid;
+  assign out_data  = stage2_data;
+
+endmodule
