@@ -125,8 +125,9 @@ APB
 
 The APB slave is APB4 with a 14-bit byte address. Only aligned 32-bit
 accesses exist: ``apb_paddr[1:0]`` must be 0. ``apb_pprot`` is ignored.
-Every transfer has at least three wait states, because it crosses to the
-core clock and back. An access ends with ``apb_pslverr`` high and no effect
+Every transfer that reaches the core has at least three wait states,
+because it crosses to the core clock and back. While the core domain is in
+reset or initializing, an access ends at once with PSLVERR. An access ends with ``apb_pslverr`` high and no effect
 when:
 
 * the address is not mapped, or ``apb_paddr[1:0]`` is not 0;
@@ -272,7 +273,9 @@ All registers are 32 bits wide; unused bits read as zero and ignore writes.
 Registers with a field narrower than 32 bits store only that field. Writes to
 ``SWEEP_LAT_MAX`` clear it whatever the data. ``apb_irq`` is high while any
 ``STATUS`` bit among 1, 2, 4 and 5 is set together with its ``IRQ_EN`` bit,
-seen through a synchronizer (two ``clk_apb`` edges later).
+seen through a synchronizer (one ``clk_core`` cycle and two ``clk_apb``
+edges later). An event in the same cycle as a write-one-to-clear of its bit
+sets the bit.
 
 Memory windows
 --------------

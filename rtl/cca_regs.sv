@@ -100,10 +100,10 @@ module cca_regs
   logic [15:0] sweep_lat_max;
   logic [15:0] est_cycles;
   logic [31:0] sweep_count;
+  logic        sweep_started;
   logic [31:0] write_hold;
 
   window_state_t window_state;
-  logic          window_high;
 
   // decode the request
   logic       register_space;
@@ -293,6 +293,7 @@ module cca_regs
       sweep_lat_max <= '0;
       est_cycles <= '0;
       sweep_count <= '0;
+      sweep_started <= 1'b0;
     end else begin
       if (sweep_done) begin
         sweep_lat_last <= sweep_latency;
@@ -308,7 +309,9 @@ module cca_regs
         est_cycles <= est_coil_cycles;
       end
 
-      if (sweep_start) begin
+      // count one cycle late, so the 32-bit carry starts at a flop
+      sweep_started <= sweep_start;
+      if (sweep_started) begin
         sweep_count <= sweep_count + 32'd1;
       end
     end
@@ -365,7 +368,6 @@ module cca_regs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_state <= WIN_IDLE;
-      window_high <= 1'b0;
     end else if (creq_cancel) begin
       window_state <= WIN_IDLE;
     end else begin
@@ -373,7 +375,6 @@ module cca_regs
         WIN_IDLE: begin
           if (window_access) begin
             window_state <= WIN_REQUEST;
-            window_high <= creq_addr[2];
           end
         end
         WIN_REQUEST: begin
@@ -420,7 +421,7 @@ module cca_regs
         cresp_rdata <= (request_error || creq_write || !register_space) ? 32'd0 : register_rdata;
       end else if (answer_window) begin
         cresp_error <= 1'b0;
-        cresp_rdata <= win_write ? 32'd0 : (window_high ? win_rdata[63:32] : win_rdata[31:0]);
+        cresp_rdata <= win_write ? 32'd0 : (creq_addr[2] ? win_rdata[63:32] : win_rdata[31:0]);
       end
     end
   end
