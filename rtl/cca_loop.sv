@@ -55,6 +55,15 @@ module cca_loop
   logic [13:1] valid;
   logic [5:0]  coil [1:13];
 
+  // Local copies of the slot phase and the per-sweep selects
+  logic [4:0]  odd_select;
+  logic [1:0]  bank_one;
+  logic [1:0]  bank_zero;
+  logic [1:0]  change_one;
+  logic [1:0]  change_zero;
+  logic [4:0]  duty_shift;
+  logic signed [17:0] vdt_negative;
+
   // Issue stages
   logic [15:0] current [1:3];
   logic        arrived [1:3];
@@ -63,7 +72,9 @@ module cca_loop
   logic signed [15:0] window [0:15];
 
   // Capture fields (stage 3, and the second reference read in stage 4)
-  logic [63:0]        reference_rdata;
+  logic [31:0]        reference_rdata;
+  logic signed [15:0] change_c3;
+  logic signed [15:0] change_c4;
   logic signed [19:0] x_c3;
   logic signed [15:0] ip_c3;
   logic signed [13:0] v1_c3;
@@ -106,23 +117,30 @@ module cca_loop
   logic signed [13:0] v1_c [4:13];
   logic signed [13:0] v2_c4;
   logic signed [13:0] v2_c5;
-  logic [1:0]         ir_sign [4:7];
+  logic [1:0]         ir_sign [4:5];
   logic [1:0]         error_sign [4:11];
   logic signed [15:0] phi1_c [4:6];
   logic signed [15:0] phi2_c [4:6];
   logic signed [14:0] voltage_step_c4;
+  logic [6:0]         weight_c4;
   logic               regressor_valid [4:6];
   logic signed [21:0] weighted_step_c5;
   logic signed [15:0] y_c6;
   logic signed [35:0] partial_c6;
   logic signed [31:0] demand_c7;
   logic signed [23:0] integrator_sum_c7;
+  logic signed [17:0] deadtime_c6;
+  logic signed [17:0] vlim_c7;
+  logic signed [17:0] vlim_negative_c7;
+  logic signed [17:0] deadtime_c7;
+  logic signed [17:0] vo_high_c7;
+  logic signed [17:0] vo_low_c7;
   logic signed [19:0] integrator_sat_c8;
   logic signed [19:0] integrator_sat_c9;
   logic signed [19:0] integrator_sat_c10;
   logic signed [19:0] integrator_sat_c11;
   logic signed [17:0] vo_c8;
-  logic signed [16:0] vc_c8;
+  logic signed [16:0] demand_c8;
   logic [1:0]         limit_flags [8:11];
   logic signed [13:0] v1_next_c [9:13];
   logic signed [15:0] duty_c11;
@@ -159,10 +177,13 @@ module cca_loop
   logic signed [36:0] sum_even;
   logic signed [23:0] integrator_sum;
   logic signed [17:0] vlim_signed;
+  logic signed [17:0] deadtime_term;
+  logic signed [17:0] demand_low;
   logic               limit_high;
   logic               limit_low;
-  logic signed [16:0] vc_next;
-  logic signed [17:0] deadtime_term;
+  logic signed [17:0] vo_within;
+  logic signed [17:0] vo_next;
+  logic signed [16:0] vc_c8;
   logic signed [17:0] vc_minus_ve;
   logic signed [13:0] v1_next;
   logic signed [33:0] duty_raw;
@@ -201,15 +222,66 @@ module cca_loop
     row_index <= coil[12][5:3];
   end
 
+  // Register the per-sweep shift and the selects next to the datapath, since
+  // their sources sit far off. The phase toggles every cycle, so the inverted
+  // phase is next cycle's phase. The bank, the fresh flag and the per-sweep
+  // values change only at beat 0, at least four cycles before the loop uses
+  // them, but the window load at sweep start still takes fresh itself because
+  // the copy is a cycle late there.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      duty_shift <= '0;
+    end else begin
+      duty_shift <= recip_shift;
+    end
+  end
+
+  // Give each multiplier its own operand select, and each reference field its
+  // own bank select, kept apart from synthesis merging to split the fan-out
+  for (genvar i = 0; i < 5; i++) begin : g_odd_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        odd_select[i] <= 1'b0;
+      end else begin
+        odd_select[i] <= ~phase;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_bank_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_one[i] <= 1'b0;
+        bank_zero[i] <= 1'b1;
+        change_one[i] <= 1'b0;
+        change_zero[i] <= 1'b0;
+      end else begin
+        bank_one[i] <= active_bank;
+        bank_zero[i] <= ~active_bank;
+        change_one[i] <= active_bank & fresh;
+        change_zero[i] <= ~active_bank & fresh;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    vdt_negative <= -$signed({2'b00, vdt});
+  end
+
   // Unpack the words of coil k
-  assign reference_rdata = active_bank ? ref1_rdata : ref0_rdata;
+  assign reference_rdata[15:0] = ({16{bank_one[0]}} & ref1_rdata[15:0]) | ({16{bank_zero[0]}} & ref0_rdata[15:0]);
+  assign reference_rdata[31:16] = ({16{bank_one[1]}} & ref1_rdata[31:16]) | ({16{bank_zero[1]}} & ref0_rdata[31:16]);
+  assign change_c3 = ({16{change_one[0]}} & ref1_rdata[47:32]) | ({16{change_zero[0]}} & ref0_rdata[47:32]);
+  assign change_c4 = ({16{change_one[1]}} & ref1_rdata[47:32]) | ({16{change_zero[1]}} & ref0_rdata[47:32]);
   assign x_c3 = state_rdata[19:0];
   assign ip_c3 = state_rdata[35:20];
   assign v1_c3 = state_rdata[49:36];
   assign v2_c3 = state_rdata[63:50];
   assign ir_c3 = reference_rdata[15:0];
   assign ve_c3 = reference_rdata[31:16];
-  assign di_c3 = fresh ? reference_rdata[47:32] : 16'sd0;
+  assign di_c3 = change_c3;
   assign r_c3 = param_rdata[23:8];
   assign l_c3 = param_rdata[47:32];
   assign m_north_c3 = coupling_rdata[15:0];
@@ -244,32 +316,45 @@ module cca_loop
     voltage_step_c4 <= 15'(v1_c3) - 15'(v2_c3);
     v2_c4 <= v2_c3;
     regressor_valid[4] <= arrived[3] & regressor_enable & ~interval_held;
+    weight_c4 <= interval_weight[coil[3][5:3]];
   end
 
   // Feed the shared multipliers, odd-stage products in phase 1
-  assign south_change = (fresh && coil[4] < 6'd56) ? reference_rdata[47:32] : 16'sd0;
+  assign south_change = (coil[4] < 6'd56) ? change_c4 : 16'sd0;
 
   always_comb begin
-    if (phase) begin
+    if (odd_select[0]) begin
       m0_a = 17'(r_c3);
       m0_b = ir_c3;
-      m1_a = 17'(l_c3);
-      m1_b = di_c3;
-      m2_a = 17'(m_north_c3);
-      m2_b = window[0];
-      m3_a = 17'(m_east_c3);
-      m3_b = (coil[3][2:0] != 3'd7) ? window[9] : 16'sd0;
-      m4_a = 18'(duty_c11);
-      m4_b = $signed({5'd0, peak});
     end else begin
       m0_a = $signed({1'b0, kp_c4});
       m0_b = error_c4;
+    end
+    if (odd_select[1]) begin
+      m1_a = 17'(l_c3);
+      m1_b = di_c3;
+    end else begin
       m1_a = $signed({1'b0, ki_c4});
       m1_b = error_c4;
+    end
+    if (odd_select[2]) begin
+      m2_a = 17'(m_north_c3);
+      m2_b = window[0];
+    end else begin
       m2_a = 17'(m_south_c4);
       m2_b = south_change;
+    end
+    if (odd_select[3]) begin
+      m3_a = 17'(m_east_c3);
+      m3_b = (coil[3][2:0] != 3'd7) ? window[9] : 16'sd0;
+    end else begin
       m3_a = 17'(m_west_c4);
       m3_b = (coil[4][2:0] != 3'd0) ? window[7] : 16'sd0;
+    end
+    if (odd_select[4]) begin
+      m4_a = 18'(duty_c11);
+      m4_b = $signed({5'd0, peak});
+    end else begin
       m4_a = vo_c8;
       m4_b = $signed({1'b0, recip});
     end
@@ -298,7 +383,7 @@ module cca_loop
 
   // Weight the applied-voltage step by the group's interval share
   always_ff @(posedge clk) begin
-    weighted_step_c5 <= 22'(voltage_step_c4) * $signed({15'd0, interval_weight[coil[4][5:3]]});
+    weighted_step_c5 <= 22'(voltage_step_c4) * $signed({15'd0, weight_c4});
     x_c5 <= x_c4;
     ve_c5 <= ve_c4;
     v2_c5 <= v2_c4;
@@ -341,30 +426,46 @@ module cca_loop
   assign sum_even = even_sum[1] + even_carry[1];
   assign integrator_sum = 24'(x_c6) + 24'(m1_p >>> 9);
 
+  // Form the deadtime term, then both limited outputs, ahead of the limit step
+  assign deadtime_term = ir_sign[5][0] ? $signed({2'b00, vdt}) : ir_sign[5][1] ? vdt_negative : 18'sd0;
+
+  always_ff @(posedge clk) begin
+    deadtime_c6 <= deadtime_term;
+  end
+
+  assign vlim_signed = $signed({1'b0, vlim});
+
   always_ff @(posedge clk) begin
     demand_c7 <= sum_even[36:5];
     integrator_sum_c7 <= integrator_sum;
     x_c7 <= x_c6;
     ve_c7 <= ve_c6;
+    vlim_c7 <= vlim_signed;
+    vlim_negative_c7 <= -vlim_signed;
+    deadtime_c7 <= deadtime_c6;
+    vo_high_c7 <= vlim_signed + deadtime_c6;
+    vo_low_c7 <= deadtime_c6 - vlim_signed;
   end
 
-  // Limit the demand and add the deadtime compensation
-  assign vlim_signed = $signed({1'b0, vlim});
-  assign limit_high = (demand_c7 > 32'(vlim_signed));
-  assign limit_low = (demand_c7 < -32'(vlim_signed));
-  assign vc_next = limit_high ? vlim_signed[16:0] : limit_low ? -vlim_signed[16:0] : demand_c7[16:0];
-  assign deadtime_term = ir_sign[7][0] ? $signed({2'b00, vdt}) : ir_sign[7][1] ? -$signed({2'b00, vdt}) : 18'sd0;
+  // Limit the demand, choosing among the compensated candidates. The compare
+  // is split at bit 17, since the limits fit in 18 bits.
+  assign demand_low = demand_c7[17:0];
+  assign limit_high = ~demand_c7[31] & ((|demand_c7[30:17]) | (demand_low > vlim_c7));
+  assign limit_low = demand_c7[31] & (~(&demand_c7[30:17]) | (demand_low < vlim_negative_c7));
+  assign vo_within = demand_low + deadtime_c7;
+  assign vo_next = limit_high ? vo_high_c7 : limit_low ? vo_low_c7 : vo_within;
 
   always_ff @(posedge clk) begin
-    vo_c8 <= 18'(vc_next) + deadtime_term;
-    vc_c8 <= vc_next;
+    vo_c8 <= vo_next;
+    demand_c8 <= demand_c7[16:0];
     limit_flags[8] <= {limit_low, limit_high};
     integrator_sat_c8 <= (integrator_sum_c7 > 24'sd524287) ? 20'sh7ffff : (integrator_sum_c7 < -24'sd524288) ? 20'sh80000 : integrator_sum_c7[19:0];
     x_c8 <= x_c7;
     ve_c8 <= ve_c7;
   end
 
-  // Store the applied voltage less the feedforward
+  // Rebuild the limited demand from the flags, then store it less the feedforward
+  assign vc_c8 = limit_flags[8][0] ? vlim_c7[16:0] : limit_flags[8][1] ? vlim_negative_c7[16:0] : demand_c8;
   assign vc_minus_ve = 18'(vc_c8) - 18'(ve_c8);
   assign v1_next = ((vc_minus_ve >>> 2) > 18'sd8191) ? 14'sh1fff : ((vc_minus_ve >>> 2) < -18'sd8192) ? 14'sh2000 : 14'(vc_minus_ve >>> 2);
 
@@ -377,7 +478,7 @@ module cca_loop
   end
 
   // Scale by the reciprocal and clamp the duty
-  assign duty_raw = 34'(m4_p >>> recip_shift);
+  assign duty_raw = 34'(m4_p >>> duty_shift);
   assign dmax_signed = $signed({2'b00, dmax});
   assign duty_high = (duty_raw > 34'(dmax_signed));
   assign duty_low = (duty_raw < -34'(dmax_signed));
@@ -405,9 +506,7 @@ module cca_loop
       im_c[s] <= im_c[s-1];
       v1_c[s] <= v1_c[s-1];
     end
-    for (int s = 5; s <= 7; s++) begin
-      ir_sign[s] <= ir_sign[s-1];
-    end
+    ir_sign[5] <= ir_sign[4];
     for (int s = 5; s <= 11; s++) begin
       error_sign[s] <= error_sign[s-1];
     end

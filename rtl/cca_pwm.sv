@@ -20,8 +20,11 @@ module cca_pwm
 );
 
   logic               sync_pin;
+  logic               sync_band;
   logic               sync_last;
+  logic               sync_rise;
   logic               restart;
+  logic [7:0]         group_restart;
   logic [13:0]        two_peak;
   logic [12:0]        count;
   logic [12:0]        count_next;
@@ -34,6 +37,8 @@ module cca_pwm
 
   logic [12:0]        half;
   logic [12:0]        deadtime;
+  logic [3:0][12:0]   rise_sum;
+  logic [3:0][12:0]   fall_sum;
   logic [3:0][12:0]   rise_base;
   logic [3:0][12:0]   fall_base;
 
@@ -53,18 +58,29 @@ module cca_pwm
     return incremented[12:0];
   endfunction
 
-  // Register the sync pin and find its rising edge
+  // Register the sync pin, carry it to the PWM band and find its rising edge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sync_pin <= 1'b0;
+      sync_band <= 1'b0;
       sync_last <= 1'b0;
     end else begin
       sync_pin <= carrier_sync;
-      sync_last <= sync_pin;
+      sync_band <= sync_pin;
+      sync_last <= sync_band;
     end
   end
 
-  assign restart = sync_pin & ~sync_last;
+  assign sync_rise = sync_band & ~sync_last;
+
+  // Register the restart for the counter
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart <= 1'b0;
+    end else begin
+      restart <= sync_rise;
+    end
+  end
 
   // Carrier counter
   assign two_peak = {1'b0, cfg.pwm_peak, 1'b0};
@@ -114,14 +130,21 @@ module cca_pwm
   // Threshold offsets on the rising and the mirrored falling slope
   assign half = {2'b00, cfg.pwm_peak[11:1]};
   assign deadtime = {5'd0, cfg.pwm_deadtime};
-  assign rise_base[0] = 13'd1 - half;
-  assign rise_base[1] = rise_base[0] - deadtime;
-  assign rise_base[2] = {1'b0, cfg.pwm_peak} - half;
-  assign rise_base[3] = rise_base[2] + deadtime;
-  assign fall_base[0] = rise_base[0] + two_peak[12:0];
-  assign fall_base[1] = rise_base[1] + two_peak[12:0];
-  assign fall_base[2] = rise_base[2] - two_peak[12:0];
-  assign fall_base[3] = rise_base[3] - two_peak[12:0];
+  assign rise_sum[0] = 13'd1 - half;
+  assign rise_sum[1] = rise_sum[0] - deadtime;
+  assign rise_sum[2] = {1'b0, cfg.pwm_peak} - half;
+  assign rise_sum[3] = rise_sum[2] + deadtime;
+  assign fall_sum[0] = rise_sum[0] + two_peak[12:0];
+  assign fall_sum[1] = rise_sum[1] + two_peak[12:0];
+  assign fall_sum[2] = rise_sum[2] - two_peak[12:0];
+  assign fall_sum[3] = rise_sum[3] - two_peak[12:0];
+
+  // Register the offsets, which take no longer to settle than the phase
+  // pipeline after a settings change
+  always_ff @(posedge clk) begin
+    rise_base <= rise_sum;
+    fall_base <= fall_sum;
+  end
 
   // Gate enable
   assign pwm_on = cfg.pwm_en & ~init_busy & ~floor_hold;
@@ -156,11 +179,22 @@ module cca_pwm
   for (genvar g = 0; g < 8; g++) begin : g_group
     assign shadow_write[g] = row_write & (row_index == 3'(g));
 
+    // Give each group its own restart flop, kept apart from synthesis merging
+    // so that no restart net spans the band
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        group_restart[g] <= 1'b0;
+      end else begin
+        group_restart[g] <= sync_rise;
+      end
+    end
+
     cca_pwm_group u_group (
       .clk          (clk),
       .rst_n        (rst_n),
       .test_en      (test_en),
-      .restart      (restart),
+      .restart      (group_restart[g]),
       .next_base    (next_base),
       .offset       (cfg.group_offset[g]),
       .peak         (cfg.pwm_peak),

@@ -26,10 +26,10 @@ module cca_pwm_group (
   logic [14:0]              three_peak;
   logic [13:0]              sum_ahead;
   logic [12:0]              phase_ahead;
-  logic                     fall_ahead;
-  logic                     fall_restart;
+  logic [3:0]               fall_ahead;
+  logic [3:0]               fall_restart;
   logic [12:0]              phase;
-  logic                     fall;
+  logic [3:0]               fall;
   logic [3:0]               negate;
   logic [3:0][12:0]         threshold;
   logic [3:0][12:0]         limit_code;
@@ -68,16 +68,24 @@ module cca_pwm_group (
   always_ff @(posedge clk) begin
     if (sum_ahead >= two_peak) begin
       phase_ahead <= 13'(sum_ahead - two_peak);
-      fall_ahead <= {1'b0, sum_ahead} > three_peak;
     end else begin
       phase_ahead <= sum_ahead[12:0];
-      fall_ahead <= sum_ahead > {2'b00, peak};
     end
   end
 
-  // Register the slope at a zero count, off the restart path
-  always_ff @(posedge clk) begin
-    fall_restart <= offset > {1'b0, peak};
+  // Register the slope once per threshold, and the slope at a zero count off
+  // the restart path. The copies are kept apart from synthesis merging so
+  // that no slope select fans out to all four thresholds.
+  for (genvar j = 0; j < 4; j++) begin : g_slope
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (sum_ahead >= two_peak) begin
+        fall_ahead[j] <= {1'b0, sum_ahead} > three_peak;
+      end else begin
+        fall_ahead[j] <= sum_ahead > {2'b00, peak};
+      end
+      fall_restart[j] <= offset > {1'b0, peak};
+    end
   end
 
   // Take the offset as next cycle's phase after a restart
@@ -94,8 +102,8 @@ module cca_pwm_group (
   // Form the four switching thresholds, mirrored on the falling slope
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      negate[j] = fall ^ (j >= 2);
-      threshold[j] = (phase ^ {13{negate[j]}}) + 13'(negate[j]) + (fall ? fall_base[j] : rise_base[j]);
+      negate[j] = fall[j] ^ (j >= 2);
+      threshold[j] = (phase ^ {13{negate[j]}}) + 13'(negate[j]) + (fall[j] ? fall_base[j] : rise_base[j]);
     end
   end
 
