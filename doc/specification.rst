@@ -358,7 +358,9 @@ From the bus voltage ``vbus`` of beat 0 and the registers ``DMAX``,
    16-bit word; ``m = vb << z``; ``recip = min(65535, floor(2^31 / m))``.
 3. ``t = ((DMAX * vbus) >> 15) - VDT``; ``vlim = min(VLIMIT, max(t, 0))``.
 
-The reciprocal must be ready before coil 0 reaches its scaling step.
+The reciprocal must be ready before coil 0 reaches its scaling step, and
+``vlim`` one cycle before coil 0's voltage limit step, because the loop
+forms the limited and compensated candidates a stage ahead.
 
 Per coil
 ~~~~~~~~
