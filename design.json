@@ -29,24 +29,69 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.5, "target_ns": 7.5},
-    {"port": "clk_apb", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "clk_apb",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_apb_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_apb_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "akita_cca_tb",
-    "files": ["model/cca_model_pkg.sv", "tb/akita_cca_tb.sv"],
+    "files": [
+      "model/cca_model_pkg.sv",
+      "tb/akita_cca_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=streams",
+      "+test=apb",
+      "+test=pwm",
+      "+test=extremes",
+      "+test=references",
+      "+test=rowload",
+      "+test=estimator",
+      "+test=regressor"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cca_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/akita_cca/setup.tcl", "sdc": ["constraints/akita_cca_func.sdc"]},
-  "goal": {"figure": "bench_sweep_latency_cycles", "claimed": 141},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/akita_cca/setup.tcl",
+    "sdc": [
+      "constraints/akita_cca_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sweep_latency_cycles",
+    "claimed": 142
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

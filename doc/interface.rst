@@ -362,8 +362,8 @@ Where requests meet
    * - Carrier sync against a load
      - A rising edge of ``carrier_sync`` at edge t makes ``cnt`` 0 in cycle
        t+3, which is a load event for every group whose offset is 0. The
-       load events that the old count would have made after cycle t do not
-       happen.
+       old count runs on until cycle t+2, so its load events up to that
+       cycle still happen, and those it would have made later do not.
    * - Configuration written mid-operation
      - A register write takes effect in the cycle after the core performs it.
        The per-sweep values (``VLIMIT``, ``DMAX``, ``VDT``, ``VBUS_FLOOR``,

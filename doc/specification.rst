@@ -132,8 +132,8 @@ must be high on beat 16 and low on every other beat.
 
 The sample input counts beats. A framing error sets ``STATUS.FRAME_ERR``:
 
-* ``smp_last`` high on beat j < 16: beat j is used, the sweep is truncated
-  there, and the next beat is beat 0 of a new sweep. Coils whose currents did
+* ``smp_last`` high on beat j < 16 (beat 0 included): beat j is used, the
+  sweep is truncated there, and the next beat is beat 0 of a new sweep. Coils whose currents did
   not arrive are processed with their previous measured current (``i_p``
   from the loop state) and their regressor is marked invalid.
 * ``smp_last`` low on beat 16: the sweep completes normally, and later beats
@@ -977,3 +977,42 @@ until the next.
 Registers status inputs. ``smp_frame_err`` (from ``u_smp``),
 ``ref_frame_err`` and ``ref_stale`` (from ``u_ref``) are pulses; ``floor_hold``
 is a level; the estimator and sequencer signals are listed above.
+
+Size
+----
+
+The plan estimated about 33,000 cells and 6,000 flops. The first full
+synthesis (commit 0f76c6f, before the timing fixes) gave 61,444 cells
+without the buffers that ABC inserts, and the synthesis of commit 156dac5
+gives these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ESTIMATOR_MULTIPLIERS``
+     - Cells without ABC buffers
+     - All cells
+     - Flops
+     - Area with the SRAMs (mm2)
+   * - 1
+     - 61,063
+     - 130,333
+     - 9,470
+     - 1.33
+   * - 2
+     - 75,383
+     - 163,138
+     - 10,842
+     - 1.52
+
+``ESTIMATOR_MULTIPLIERS`` is 1, the setting nearest the plan. The planned size
+is therefore about 61,000 cells and 9,500 flops. Most of the difference lies
+in three units: the loop datapath (about 16,000 cells, of which 2,100 are
+pipeline flops that carry each coil's operands through the 14-cycle budget),
+the PWM (about 21,000 cells, with 2,600 flops of shadow and active duties
+and 256 comparators of four thresholds each) and the estimator (about 11,500
+cells, most of them in its 32 x 25 multiplier and divider). Nothing was
+added to reach a size and no function was cut. The locked cell ceiling of
+66,000 still holds. The outline follows from the synthesized netlist (see
+the flow document).
+

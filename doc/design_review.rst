@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in
+it, working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. A second reading added cases C1 to C5.
+Each row gives the failing case, its severity, the fix now in the
+specification or the reason for none, and the test or run that covers it.
+Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``ref_last`` accepted three cycles before beat 0: coil 63's change is
+       written into the new active bank in the cycle the loop first reads
+       it, and the nine preload reads of the coupling window find no free
+       cycle, so coils 0 to 4 use stale changes or the sweep slips to about
+       152 cycles.
+     - high
+     - Standby window of coils 0 to 8 latched as they are written; a set
+       counts for a sweep only if ``ref_last`` was accepted at least five
+       cycles before beat 0.
+     - ``+test=references``
+   * - R2
+     - Groups 208 cycles apart put row 6's load at cycle 120 while coils 48
+       to 55 are written in cycles 112 to 126; a rule that loads only whole
+       rows then blocks row 6 at every period.
+     - high
+     - Row staging register; all eight shadows of a row written in one
+       cycle, and a load in that cycle takes the new row.
+     - ``+test=rowload`` and ``+test=workload``
+   * - R3
+     - With two multipliers and two coils in flight a coil completes about
+       every 19 cycles, not 12, and a one-operand reciprocal takes 13 cycles
+       a coil.
+     - medium
+     - Coils overlapped (two in flight with one multiplier, up to four with
+       two), a divider that accepts an operand at the coil rate, and the
+       per-coil schedule in the specification.
+     - ``+test=workload`` (``FIGURE estimator_cycles_per_coil``)
+   * - R4
+     - Three 24-bit covariance terms need 72 bits; 21 bits each in one word
+       is not the 24-bit fixed point required.
+     - medium
+     - Covariance word holds p11, p22 and p12[15:0]; the parameter word
+       holds R, L and p12[23:16].
+     - ``+test=estimator``
+   * - R5
+     - The APB reset clears the holding register just before the core copies
+       it, so the core writes zero or a mix into the register that the
+       mixed address selects.
+     - high
+     - Holding registers without reset, loaded only while the handshake is
+       idle, copied on the synchronized request edge.
+     - ``+test=resets``
+   * - R6
+     - Nothing cleared the SRAMs, so the first sweep added a random
+       integrator; integrators wound up while the PWM was off; a 92% demand
+       at 80% bus scaled to a duty of 1.16; a bus word of zero has no
+       reciprocal.
+     - high
+     - Memory initialization after reset, integrators held at zero while the
+       PWM is off, a per-sweep voltage limit, anti-windup from the clamps,
+       a bus-voltage floor, and a reciprocal of max(vbus, 1).
+     - ``+test=extremes``, and every gate-level run, which starts from random memories
+   * - R7
+     - An idle coil's covariance grows as P/lambda, by 2^20 in about 2,800
+       sweeps at lambda 0.995, and the first excited sweep makes R and L
+       jump.
+     - high
+     - Excitation threshold below which the update is skipped, a diagonal
+       ceiling, and a bound on p12.
+     - ``+test=estimator``
+   * - R8
+     - Both banks held random words after reset, and a second set started 40
+       cycles before a sweep overwrote coils 0 to 39 of a complete bank.
+     - medium
+     - Bank states empty, filling and complete; ``ref_ready`` low from
+       ``ref_last`` until the swap; a partial set keeps filling its bank.
+     - ``+test=references``
+   * - R9
+     - With the SRAM column over the full core height each channel was
+       159 um tall and 14% used, while the 380 um control band needed
+       0.30 mm2 of cells in 0.44 mm2.
+     - high
+     - 75 um channels, the stack from the south edge, the estimator north of
+       it, a 440 um control band and a 260 um PWM band.
+     - Placement density and global-route overflow per band, recorded in
+       runs/.
+   * - R10
+     - About 6,000 flops at 63.5 um2 as scan flops put the planned core at
+       56% utilization, not 52%.
+     - medium
+     - Outline derived from the synthesized netlist before RTL freeze.
+     - Utilization on the placed database, recorded in runs/.
+   * - R11
+     - A register clock pin must be within 150 ps at the typical corner,
+       about 0.23 ns slow, while the tree was planned to the grade's 0.4 ns.
+     - medium
+     - Nets that carry clock pins built to 0.2 ns at the slow corner; a
+       buffer beside each clock gate.
+     - Clock slew script at every corner and mode, and sign-off's clocks
+       check (after routing).
+   * - C1
+     - With a 48 V bus, a 20 V limit and a 40 V PI demand the limit cuts
+       the demand, the duty clamp stays inactive, and an integrator driven
+       by the duty clamp alone winds up; the current overshoots when the
+       reference reverses.
+     - high
+     - Anti-windup from the voltage limit and the duty clamp: integration
+       stops in the saturated direction whenever either changes the demand.
+     - ``+test=extremes``
+   * - C2
+     - Staggered groups load their duties at different times within a
+       sample interval, but the regressor held one voltage per sweep, so
+       L is fitted wrongly by group (2 mH for 1 mH in the worked case).
+     - medium
+     - Regressor voltage is the time-weighted average of the duties of the
+       two previous sweeps, with each group's measured load instant; the
+       loop state keeps both voltages.
+     - ``+test=regressor``
+   * - C3
+     - Below the bus floor the gates are low, but the integrators keep
+       integrating and the estimator fits a decaying current to a voltage
+       that no bridge applied.
+     - high
+     - The bus floor holds the integrators at zero like a disabled PWM, and
+       an interval with gates held low marks the regressor invalid.
+     - ``+test=extremes``
+   * - C4
+     - After an APB reset alone, the core still holds a read that waits for
+       the sweep and later acknowledges it as the answer to a new write,
+       which is then lost.
+     - high
+     - The core drops a waiting access when the request falls, and the APB
+       side sends no request after reset until the synchronized core-busy
+       level is low.
+     - ``+test=resets``
+   * - C5
+     - The diagonal ceiling clips p11 and p22 while p12 keeps growing by
+       1/lambda until P is rank one, from which RLS never recovers.
+     - medium
+     - Division by lambda omitted for all three terms when a diagonal would
+       pass the ceiling, and p12 squared kept at most 15/16 of p11 p22.
+     - ``+test=estimator``

@@ -1,0 +1,401 @@
+Akita-CCA verification
+======================
+
+The block is verified at its ports by one self-checking testbench,
+``akita_cca_tb`` in ``tb/akita_cca_tb.sv``, against a bit-exact reference
+model, the package ``cca_model_pkg`` in ``model/cca_model_pkg.sv``. Both were
+written from the specification and the interface specification alone. The
+testbench drives the streams, the APB port and ``carrier_sync`` as the
+interface specification describes them, predicts every port that the
+documents define to the cycle, and compares the memories and registers that
+software reads back. It never looks inside the design.
+
+Reference model
+---------------
+
+The package holds the arithmetic of the specification as pure functions
+(``sweep_values``, ``loop_coil``, ``est_coil``, ``gate_bits``, ``triangle``,
+``load_event``) and the class ``cca_model``, which keeps the state that
+reaches a port:
+
+* the register file, with the reset values, field widths and error rules of
+  the interface specification, the write-holding register of the memory
+  windows and the sticky status bits with their interrupt;
+* the eight memories of 64 words of 64 bits, with the initialization after
+  a core reset or ``CTRL.INIT``;
+* the two reference banks with their states (empty, filling, complete), the
+  active bank, the fresh flag, the number of coils that each set delivered,
+  and the framing of the reference stream;
+* the previous-sweep flags that decide regressor validity (first sweep after
+  initialization, truncated sweep).
+
+The model is untimed. The testbench calls it at the events that it sees at
+the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Call
+     - When
+     - Effect
+   * - ``reset``, ``initialize``
+     - core reset, ``CTRL.INIT``
+     - registers and memories to their initial values, banks empty
+   * - ``read``, ``write``
+     - an APB transfer ends
+     - data, error response and a mask of the bits that the model predicts
+   * - ``reference_beat``
+     - a reference beat is accepted
+     - change against the active bank, fill bank, framing
+   * - ``sweep_start``
+     - beat 0 is accepted
+     - bank swap or ``REF_STALE``, per-sweep values, floor hold
+   * - ``sweep_row``
+     - the currents of a row are in, or the sweep is truncated
+     - eight PWM words, loop state
+   * - ``sweep_end``
+     - the interval weights and held flag are known
+     - regressors and validity
+   * - ``estimator_pass``
+     - before the next sweep, or when the estimator is idle
+     - parameter and covariance words of every coil that updates
+
+Each memory word carries a flag that says whether the model knows it. A word
+becomes unknown only where the documents leave the outcome free (see
+Freedoms below), and an unknown word is not compared.
+
+Testbench
+---------
+
+Sign-off builds and runs the testbench from ``design.json``. To build it by
+hand, give Verilator the model, the RTL files in the order that
+``design.json`` lists them, the SRAM model and the testbench, then run the
+binary once for each run name:
+
+.. code-block:: sh
+
+   SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+   RTL=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+   verilator --binary --timing --top-module akita_cca_tb -Mdir build/verif/obj \
+     +define+FUNCTIONAL model/cca_model_pkg.sv $RTL \
+     $SRAM/RM_IHPSG13_1P_64x64_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+     tb/sg13g2_slgcp_1_model.sv tb/akita_cca_tb.sv
+   build/verif/obj/Vakita_cca_tb +test=workload +period_ns=7.5
+
+The plusarg ``+period_ns`` sets the ``clk_core`` period (7.5 ns by default);
+``clk_apb`` runs at 20 ns. ``+seed=N`` changes the random stimulus and
+``+verbose`` prints the interval weights of every sweep. Each run prints its
+progress, ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line, and is
+ended by a watchdog after 20 ms of simulated time. The RTL clock gate
+instantiates ``sg13g2_slgcp_1``, whose kit model uses primitives that
+Verilator does not read, so a hand build takes the functional model in
+``tb/sg13g2_slgcp_1_model.sv`` instead. Sign-off brings its own cell models
+and does not use that file. The testbench uses no DPI, writes no file and
+overrides no parameter.
+
+Both resets are asserted at time zero, so every output is judged only after
+reset has acted. Every bench variable is set before use, and the stimulus
+comes from the testbench's own generator, so gate-level runs from random or
+all-ones states see the same sequence.
+
+Stimulus
+~~~~~~~~
+
+Sample and reference sweeps are queued as jobs, each with a start cycle,
+data, gaps before each beat and its framing (early ``last``, missing
+``last`` with extra beats). Inputs change on the falling edge of
+``clk_core`` and are sampled on the rising edge. The APB requester serves
+one queue of transfers on ``clk_apb`` with random ``apb_pprot``, drops
+``apb_psel`` at once when ``rst_apb_n`` falls, and fails a transfer that
+waits more than 3,000 cycles. ``hall_in`` carries random data in every cycle.
+
+The workload, estimator and regressor runs close the loop through a coil
+plant with real arithmetic: per coil R and L, mutual inductance to the four
+neighbours, and a trapezoidal step over each 12.5 us interval. Each coil
+sees the previous sweep's applied voltage until its row loads and the last
+sweep's after, so the plant and the regressor describe the same interval.
+
+Checks in every cycle
+~~~~~~~~~~~~~~~~~~~~~
+
+The testbench tracks the carrier counter itself and aligns it with a
+``carrier_sync`` pulse after reset and after every carrier change. For every
+group it keeps the shadow row that has certainly been written, the row that
+the current sweep will write, and the active row (or the two candidates, see
+below). In every cycle it compares the 32 gate commands of each group with
+the gate rule of the specification, all low while ``pwm_on`` is low
+(reset, initialization, ``CTRL.PWM_EN`` low, floor hold from cycle a+2 to
+a'+1). A wrong PWM word changes the gates within the half-period in which
+it is active.
+
+It also checks in every cycle: the Hall outputs against the inputs two
+cycles earlier (zero in reset), both ready signals low in reset and during
+the initialization, ``ref_ready`` low from the cycle after ``ref_last`` until
+the swap and during every sweep, and ``apb_pready`` low in APB reset. Every
+APB transfer answered OKAY must have at least three wait states.
+
+Interval weights and held flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench rebuilds the PWM's interval measurement: the ``W_TICK``
+prescaler from the core reset release, a fresh flag, a loaded flag and a
+tick counter per group, and the held flag, all by the cycle rules of the
+specification (capture at edge a+2 from cycle a+1 values, a load in cycle
+a+1 counts for the next interval). The prescaler is taken to be 0 after the
+second rising edge of ``clk_core`` that samples ``rst_core_n`` high, and to
+count at every edge after that. The weights and the held flag feed the
+model's regressors, so every regressor word and every estimate checks them.
+
+Freedoms
+~~~~~~~~
+
+Where the documents allow more than one outcome, the testbench accepts each
+allowed one and nothing else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What the testbench accepts
+   * - Load event while the row may or may not be written (from the cycle
+       after the row's last current is accepted to cycle 145, or to the next
+       beat 0 when the source paused)
+     - the old or the new row, whole; the gates decide which, and the
+       decision narrows the write window. From cycle 145 after beat 0 the
+       new row only
+   * - Weight of a group whose load could not be resolved, or after a
+       carrier change
+     - any; that group's regressor words become unknown
+   * - ``CTRL.PWM_EN`` written while gates are running
+     - gates either all low or as predicted, per cycle, until the write
+       completes; ``pwm_on`` for the held flag is taken from the gates
+   * - Parameter and covariance words read while the estimator runs
+     - each half equal to the same half of the model's word within three
+       passes of the read
+   * - Estimator pass cut by an overrun
+     - the coils that would update become unknown; the run that makes an
+       overrun keeps the PWM off, because the next sweep may read the old or
+       the new estimate of every coil issued before beat 0
+   * - An APB write in flight when ``rst_apb_n`` asserts
+     - the old word or the new word, whole
+   * - An access in flight when ``rst_core_n`` asserts
+     - PSLVERR, or OKAY with whole data; afterwards the reset state
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 30 14
+
+   * - Run
+     - Stimulus
+     - Checks
+     - Covers
+   * - ``+test=workload``
+     - Sustained workload: 24 sweeps of 17 beats offered back to back every
+       1,667 cycles, a reference set each sweep, PWM and estimator on,
+       plant with coupling, ``PWM_PEAK`` 1667 locked to the sweeps, row 7's
+       load event placed at cycle 145 after beat 0 (the other rows after
+       their writes), a midway read of all parameters and covariances while
+       the estimator runs, random Hall traffic
+     - gates in every cycle, all memories at the end, the midway reads,
+       ``SWEEP_COUNT`` and status; prints ``FIGURE sweep_latency_cycles``
+       (``SWEEP_LAT_MAX``, at most 145) and
+       ``FIGURE estimator_cycles_per_coil`` (``EST_COIL_CYCLES``, at most
+       24)
+     - R2 (row 7 at 145), R3
+   * - ``+test=resets``
+     - Core reset alone in mid-traffic at 80 ns with a sample beat offered
+       in the first cycle after it; APB reset alone in mid-traffic during
+       writes and reads with an access in the first cycle after it; both
+       together at 80 ns; each reset asserted every 2.5 ns across a whole
+       APB write and read; an APB reset while a loop-state read waits for a
+       paused sweep
+     - PSLVERR while the core is down and no OKAY before initialization can
+       have ended, whole-or-nothing writes, the first access after an APB
+       reset answered with its own data, recovery sweeps against the model
+     - R5, C4
+   * - ``+test=streams``
+     - Random gaps on both streams, the sample input's backpressure, sweeps
+       offered back to back while the previous one drains, early and missing
+       ``smp_last``, early and missing ``ref_last``
+     - gates, ready rules, ``FRAME_ERR`` and its interrupt, regressors of a
+       truncated sweep and of the sweep after it, loop state, reference
+       banks
+     -
+   * - ``+test=apb``
+     - Every register: reset value, widths, read-only and write-clear
+       behaviour; unmapped and misaligned addresses; partial strobes;
+       read-only windows; the write-holding register; ``CTRL.INIT`` with new
+       nominal values; each interrupt source; a paused sweep and an
+       estimator pass; accesses while the core is in reset
+     - data and error response of every transfer, all eight windows after
+       ``CTRL.INIT``, ``apb_irq``, ``SWEEP_BUSY`` and ``EST_BUSY``
+     -
+   * - ``+test=pwm``
+     - ``PWM_PEAK`` 200, 201, 97 and 1666, deadtime 5, 0, 30 and 40, random
+       offsets, ``carrier_sync`` at load events and at random cycles,
+       ``PWM_EN`` toggled between sweeps, ``PWM_PEAK`` written during a sweep
+     - gates in every cycle (the duty word keeps beat 0's ``PWM_PEAK``),
+       loop state
+     -
+   * - ``+test=extremes``
+     - First sweep after reset; eight sweeps with the PWM off and then
+       enabled; bus at the floor, below it, at zero and at 80%; bus below
+       the floor with the estimator on; a 48 V bus with a 20 V limit and a
+       40 V demand, then the reference reversed; every stage driven into
+       saturation
+     - loop state (integrator held at zero), regressors invalid and
+       estimates unchanged during floor hold, ``BUS_FLOOR`` status, no
+       growth of the integrator under the limit and no positive duty after
+       the reversal
+     - R6, C1, C3
+   * - ``+test=references``
+     - A sweep before any set, a second set offered early, a partial set at
+       beat 0, and ``ref_last`` at every offset from 20 cycles before to 5
+       cycles after beat 0
+     - duties, ``REF_STALE`` for every offset (swap from t+5), acceptance
+       cycle of ``ref_last``, reference banks
+     - R1, R8
+   * - ``+test=rowload``
+     - 96 sweeps with row g's load 16g cycles after row 0's, moved one
+       cycle per pair of sweeps across each row's write window, for both
+       beat 0 parities
+     - old or new row whole at each load, the first load that takes the new
+       row per row and parity, row 7 at or before 145, ``SWEEP_LAT_MAX``
+       equal to the row 7 write cycle seen at the ports
+     - R2
+   * - ``+test=estimator``
+     - Parameter and covariance words with low bits set, near-singular
+       covariance on a row of coils, one column of coils idle for ten
+       sweeps and then excited, a diagonal ceiling below the covariance,
+       then an estimator overrun
+     - idle coils' words exactly unchanged after every sweep, all estimates
+       equal to the model's, that the low bits change the update, the p12
+       bound on every updated coil, ``EST_OVERRUN``
+     - R4, R7, C5
+   * - ``+test=regressor``
+     - Group load instants at 0, 1, 2, 145, 146, 400, 900 and 1500 cycles
+       after beat 0 with ``W_TICK`` 26
+     - the y field of one coil per group after every sweep, all regressors
+       and loop state at the end
+     - C2
+
+Results
+-------
+
+The table gives the last run of every run with the default seed, built with
+Verilator 5.046 as above, on the RTL as committed when the table was made
+(wall time on the 15-core build machine with other jobs running). Seeds 2 and 3 and a
+``clk_core`` period of 10 ns give the same verdicts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Wall time
+     - Figures and notes
+   * - ``+test=workload``
+     - pass
+     - 1.1 s
+     - ``sweep_latency_cycles`` 142, ``estimator_cycles_per_coil`` 24; row 7
+       loaded at cycle 145 in 24 of 24 sweeps; 128 midway reads and all
+       windows equal to the model; the estimator moved all 64 coils
+   * - ``+test=resets``
+     - fail
+     - 1.8 s
+     - beat 0 held off by ``smp_ready`` for 4 cycles (cycles 4712 to 4715,
+       and 21855 to 21858 after both resets), about 2,000 cycles after the
+       previous sweep ended; listed in ``tb/pending``. Every reset across a
+       transfer left whole words, and every other check passed
+   * - ``+test=streams``
+     - pass
+     - 0.4 s
+     -
+   * - ``+test=apb``
+     - pass
+     - 1.0 s
+     -
+   * - ``+test=pwm``
+     - pass
+     - 0.3 s
+     -
+   * - ``+test=extremes``
+     - pass
+     - 0.8 s
+     -
+   * - ``+test=references``
+     - pass
+     - 0.7 s
+     - a set whose ``ref_last`` came 5 or more cycles before beat 0 was
+       used, 4 or fewer was not, as the model predicts
+   * - ``+test=rowload``
+     - pass
+     - 0.7 s
+     - row g written 29 + 16g or 30 + 16g cycles after beat 0, by the slot
+       phase of beat 0; row 7 at 141 and 142, and ``SWEEP_LAT_MAX`` 142
+   * - ``+test=estimator``
+     - pass
+     - 0.8 s
+     - the low bits change the update of 7 of 8 coils; idle coils unchanged
+       over ten sweeps
+   * - ``+test=regressor``
+     - pass
+     - 0.3 s
+     - measured weights 64, 0, 64, 58 or 59, 58 or 59, 48 or 49, 29 or 30 and
+       6 or 7 sixty-fourths
+
+All ten runs together take about 8 s on the RTL. Sign-off's coverage and
+mutant checks, run with the nine runs that pass, measured 99.4% of the
+RTL's lines (1,266 of 1,273) and 98.3% of its branches (583 of 593), and
+caught 26 of 30 mutants over all modules and 19 of 20 in control logic. The
+survivors sit in the estimator's adders and comparators and in the APB
+side's answer while the core is down.
+
+Not covered
+-----------
+
+* Scan (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) is held at
+  zero and never checked.
+* ``STATUS.INIT_BUSY`` is not compared, because the initialization ends
+  within an APB transfer or two of the write that starts it.
+* ``smp_last`` on beat 0 is not sent, because the documents do not say
+  whether it makes a sweep.
+* ``CTRL.INIT`` while a reference set is filling or a sweep is pending is not
+  tested.
+* Which coils an overrun pass had issued is not checked; only the flag is.
+* ``PWM_PEAK``, ``GROUP_OFFSET`` and ``W_TICK`` are changed only with the PWM
+  off, and the interval weights are not compared after a ``W_TICK`` change.
+* The write-holding register is not tested across windows or across an APB
+  reset.
+* The per-cycle estimator schedule is internal. ``EST_COIL_CYCLES`` is
+  checked against 24, the issue interval with one multiplier.
+* The estimates are compared with the model, not judged against the plant:
+  the runs print the rms error against the plant's R and L for information.
+
+Open questions
+--------------
+
+These points of the documents can be read more than one way, or disagree.
+The testbench's reading is given with each.
+
+* Carrier sync against a load: the interface specification says that the
+  load events the old count would have made after the sync edge do not
+  happen, while the counter rule of the specification keeps counting for two
+  cycles after the edge and restarts in cycle t+3, so the old count can
+  still make a load in cycle t+1 or t+2. The testbench follows the counter
+  rule, and so does the RTL.
+* Memory initialization "two cycles after the core reset synchronizer
+  releases": the cycle is not visible at the ports. The testbench requires
+  the ready signals low for the 64 cycles that follow the second rising edge
+  of ``clk_core`` that samples ``rst_core_n`` high.
+* ``STATUS.BUS_FLOOR_SEEN`` written with 1 while the floor still holds: the
+  testbench expects the bit to stay set.
+* A reference set that completes at beat 63 without ``ref_last``: the
+  testbench holds ``ref_ready`` low from then until the swap, as after
+  ``ref_last``, so the discarded beats move only after the swap.
+* ``IRQ_EN``: the testbench takes its bits 1, 2, 4 and 5 as the enables of
+  the same status bits.
+* ``smp_last`` on beat 0: the documents do not say whether it makes a sweep.
