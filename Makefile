@@ -20,7 +20,7 @@ KIT_VIEWS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef
 SESSION := flow/lib/open.tcl flow/akita_cca/setup.tcl $(GRADE_DIR)/grade.tcl
 CONSTRAINTS := flow/lib/constraints.tcl flow/lib/parasitics.tcl constraints/akita_cca_func.sdc constraints/akita_cca_shift.sdc
 
-.PHONY: all grade synth floorplan pdn place ci-flow check-floorplan clean-flow FORCE
+.PHONY: all grade synth floorplan pdn place cts global-route route final ci-flow check-floorplan clean-flow FORCE ci
 .DELETE_ON_ERROR:
 
 all: check-floorplan
@@ -83,6 +83,50 @@ $(STAMPS)/place.hash: $(BUILD_DIR)/3_pdn.odb flow/lib/place.tcl flow/lib/scan.tc
 $(BUILD_DIR)/4_place.odb: $(STAMPS)/place.hash
 	$(OPENROAD) -log $(BUILD_DIR)/place.log flow/lib/place.tcl
 
+# Clock tree and timing repair, at the slow and fast corners
+BACK_SESSION := flow/lib/open_corners.tcl flow/lib/stage_report.tcl flow/akita_cca/setup.tcl $(GRADE_DIR)/grade.tcl
+cts: $(BUILD_DIR)/5_cts.odb
+
+$(STAMPS)/cts.hash: $(BUILD_DIR)/4_place.odb flow/lib/cts.tcl flow/lib/clock_latency.tcl flow/akita_cca/clock.tcl \
+		flow/akita_cca/clock_tree.tcl $(BACK_SESSION) $(CONSTRAINTS) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.hash
+	$(OPENROAD) -log $(BUILD_DIR)/cts.log flow/lib/cts.tcl
+
+# Global routing with antenna repair and fill, then detailed routing
+global-route: $(BUILD_DIR)/6_1_global_route.odb
+route: $(BUILD_DIR)/6_2_route.odb
+
+$(STAMPS)/global_route.hash: $(BUILD_DIR)/5_cts.odb flow/lib/global_route.tcl flow/akita_cca/clock.tcl $(BACK_SESSION) \
+		$(CONSTRAINTS) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/6_1_global_route.odb: $(STAMPS)/global_route.hash
+	$(OPENROAD) -log $(BUILD_DIR)/global_route.log flow/lib/global_route.tcl
+
+$(STAMPS)/route.hash: $(BUILD_DIR)/6_1_global_route.odb flow/lib/route.tcl flow/akita_cca/clock.tcl $(BACK_SESSION) \
+		$(CONSTRAINTS) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/6_2_route.odb: $(STAMPS)/route.hash
+	$(OPENROAD) -log $(BUILD_DIR)/route.log flow/lib/route.tcl
+
+# Final database, DEF, netlist, parasitics and GDS
+final: $(BUILD_DIR)/6_final.gds
+
+$(STAMPS)/final.hash: $(BUILD_DIR)/6_2_route.odb flow/lib/finish.tcl flow/lib/stream_gds.py flow/akita_cca/clock.tcl \
+		$(BACK_SESSION) $(CONSTRAINTS) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/6_final.odb: $(STAMPS)/final.hash
+	$(OPENROAD) -log $(BUILD_DIR)/final.log flow/lib/finish.tcl
+
+PYTHON_EXE ?= python3
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
+	$(PYTHON_EXE) flow/lib/stream_gds.py $(BUILD_DIR)/6_final.def $@ $(DESIGN_TOP)
+
 # Checks on the placed design
 $(STAMPS)/checks.hash: $(BUILD_DIR)/4_place.odb flow/lib/check_design.tcl flow/lib/scan_procs.tcl scripts/check_floorplan.tcl $(SESSION) \
 		$(CONSTRAINTS) FORCE
@@ -102,3 +146,7 @@ check-floorplan ci-flow: $(BUILD_DIR)/reports/checks.txt
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+# Landing checks: bench checks on the RTL beside the flow through placement, then the early sign-off
+ci:
+	CI_FUNCTION_CHECKS=lock,design,bench,mutants bash scripts/ci.sh
