@@ -136,6 +136,7 @@ when:
 * the core domain is in reset, or has not finished the initialization that
   follows its reset.
 
+An access that ends with PSLVERR returns ``apb_prdata`` zero.
 ``apb_pready`` is low while the APB reset is asserted.
 
 Registers
