@@ -264,7 +264,7 @@ All registers are 32 bits wide; unused bits read as zero and ignore writes.
      - ``EST_COIL_CYCLES``
      - RO
      - 0
-     - [15:0] largest issue interval of the last complete estimator pass
+     - [15:0] largest dispatch interval of the last complete estimator pass
    * - 0x07C
      - ``SWEEP_COUNT``
      - RO
@@ -342,7 +342,7 @@ Where requests meet
        estimator's write-back; the order is free. Clear ``CTRL.EST_EN`` and
        wait for ``STATUS.EST_BUSY`` low before writing these windows.
    * - Estimator write-back against the next sweep after an overrun
-     - Coils already issued when the next beat 0 arrives still write back
+     - Coils already dispatched when the next beat 0 arrives still write back
        while that sweep reads R and L, so the sweep may use the old or the
        new estimate of such a coil, whole; the order is free.
    * - APB against a sweep on loop state, regressor or reference banks
@@ -373,7 +373,7 @@ Where requests meet
        ``GROUP_OFFSET`` and ``W_TICK`` act on the carrier and gates within
        three cycles of the write, and a load event in those cycles can move;
        change them with ``PWM_EN`` low. Estimator registers act on the next
-       coil issued.
+       coil dispatched.
    * - ``CTRL.INIT`` during a sweep
      - Initialization starts when the sweep has drained. The sweep in
        progress keeps taking its sample beats; beat 0 of the next sweep and

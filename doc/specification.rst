@@ -295,7 +295,7 @@ cycle t+3.
      - APB
 
 Memory initialization has priority over every user, then the loop, then the
-reference input, then the estimator, then APB. The estimator issues its
+reference input, then the estimator, then APB. The estimator dispatches its
 accesses on phase 1 only, and the loop never uses phase 1 of the
 parameter, covariance or regressor SRAMs, so the estimator is never refused.
 An APB access is served in the first cycle in which no other user requests
@@ -478,21 +478,21 @@ Schedule
 ~~~~~~~~
 
 ``ESTIMATOR_MULTIPLIERS`` (1 or 2) sets the number of 24x24 multipliers. A
-new coil is issued every 24 cycles with one multiplier and every 12 with two,
+new coil is dispatched every 24 cycles with one multiplier and every 12 with two,
 and coils overlap (three in flight with one multiplier, five with two).
 The divider accepts a new operand at the coil rate. The per-coil schedule
 (cycle of every read, product, division and write) is given in the estimator
 schedule table below. A pass starts when the regressor of coil 0 of the
-sweep has been written and issues coil j no earlier than the cycle after
-coil j's regressor write. A pass takes 64 issue intervals plus the latency of
+sweep has been written and dispatches coil j no earlier than the cycle after
+coil j's regressor write. A pass takes 64 dispatch intervals plus the latency of
 one coil: 1,536 cycles plus the latency with one multiplier, against 1,667
 cycles between sweeps.
 
-If beat 0 of the next sweep is accepted before the pass has issued its last
-coil, the coils not yet issued skip this update and ``STATUS.EST_OVERRUN`` is
-set. Coils already issued complete.
+If beat 0 of the next sweep is accepted before the pass has dispatched its last
+coil, the coils not yet dispatched skip this update and ``STATUS.EST_OVERRUN`` is
+set. Coils already dispatched complete.
 
-``EST_COIL_CYCLES`` reads the largest number of cycles between the issue of
+``EST_COIL_CYCLES`` reads the largest number of cycles between the dispatch of
 two consecutive coils in the last complete pass.
 
 .. _estimator-schedule:
@@ -500,7 +500,7 @@ two consecutive coils in the last complete pass.
 Estimator schedule table
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-Every coil follows the schedule below, counted from its issue cycle (cycle
+Every coil follows the schedule below, counted from its dispatch cycle (cycle
 0, a phase-1 cycle). A product whose operands are selected in cycle t is
 available in cycle t+3, and the second product of a sum, or a product with a
 stored term added, completes in the same cycle as a single product. The
@@ -610,10 +610,10 @@ than b12: a b12 outside the 24-bit range fails the bound, and so does its
 saturated value, so the outcome is the same.
 
 One multiplier and one divider form a lane. With two multipliers there are
-two identical lanes and coils alternate between them, lane 1 issuing 12
-cycles after lane 0. The issue slots form a fixed grid. A coil whose
+two identical lanes and coils alternate between them, lane 1 dispatching 12
+cycles after lane 0. The dispatch slots form a fixed grid. A coil whose
 regressor has not yet been written waits for the next slot, and a skipped
-coil keeps its slot, so ``EST_COIL_CYCLES`` reads the issue interval in
+coil keeps its slot, so ``EST_COIL_CYCLES`` reads the dispatch interval in
 normal operation.
 
 .. list-table::
@@ -622,10 +622,10 @@ normal operation.
    * - Quantity
      - ``ESTIMATOR_MULTIPLIERS`` = 1
      - ``ESTIMATOR_MULTIPLIERS`` = 2
-   * - Issue interval (cycles)
+   * - Dispatch interval (cycles)
      - 24
      - 12
-   * - Issue cycles, modulo 24
+   * - Dispatch cycles, modulo 24
      - 0
      - 0 and 12
    * - Write cycles, modulo 24
@@ -637,7 +637,7 @@ normal operation.
    * - Multiplier cycles used per 24 cycles
      - 20
      - 20 in each lane
-   * - First issue to last write of a pass (cycles)
+   * - First dispatch to last write of a pass (cycles)
      - 1,568
      - 812
 
@@ -945,7 +945,7 @@ cycle. Units with clock gates take ``test_en`` (``scan_en`` at the top).
 Sequencer and registers (memory windows). ``u_regs`` holds ``win_req``
 high with ``win_write``, ``win_mem`` (the ``MEM_*`` code), ``win_addr`` (coil)
 and ``win_wdata`` (64 bits) stable until ``u_seq`` pulses ``win_grant`` in the
-cycle it issues the access, or drops ``win_req`` earlier to cancel it. For a
+cycle it dispatches the access, or drops ``win_req`` earlier to cancel it. For a
 read, ``u_seq`` pulses ``win_rvalid`` three cycles after the grant with
 ``win_rdata``. ``u_seq`` also gives ``init_busy`` (level), ``sweep_busy``
 (level), ``sweep_start`` (pulse in the cycle after beat 0 is accepted),
@@ -956,7 +956,7 @@ reset ends.
 
 Sequencer and estimator. ``u_seq`` gives ``phase`` (the slot phase bit, 1 in
 phase-1 cycles), ``sweep_start``, and ``regr_written`` (pulse) with
-``regr_coil`` (6 bits) in the cycle it issues the loop's regressor write of
+``regr_coil`` (6 bits) in the cycle it dispatches the loop's regressor write of
 that coil. The estimator drives three access ports, each used only in
 phase-1 cycles and never refused: ``est_param_req``, ``est_param_write``,
 ``est_param_addr``, ``est_param_wdata``; the same for ``est_cov_*``; and

@@ -1,0 +1,115 @@
+Integration notes
+=================
+
+Akita-CCA is delivered as one hard block, ``akita_cca``, for placement in a
+chip on IHP SG13G2. This note gives what you need to place, supply, clock,
+constrain and test it. Ports and registers are specified in the interface
+specification, and the flow document derives the floorplan.
+
+Outline and pins
+----------------
+
+The die is a rectangle of ratio 1.4:1 with the long side east-west. Its size
+follows from the synthesized netlist at 52% utilization, so it moves with
+the RTL until RTL freeze. The placement of commit 156dac5 gives a die of
+2,027.04 x 1,447.74 um (2.93 mm2) and a core of 1,996.32 x 1,417.50 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, in order
+   * - West, north to south
+     - APB, clocks and resets, samples, carrier sync and scan, references
+   * - East, north to south
+     - ``gate_cmd[0]`` to ``gate_cmd[255]``, 32 a tile row, row 0 at the
+       north
+   * - North
+     - ``hall_in_valid``, ``hall_in_data``, in the corridor east of the SRAM
+       column
+   * - South
+     - ``hall_out_valid``, ``hall_out_data``, at the same x range as the north
+       pins
+
+Signal pins are on Metal2 to Metal4. Signals use Metal1 to Metal5 inside the
+block, and TopMetal2 belongs to the chip.
+
+Supply
+------
+
+The block's supply pins are its TopMetal1 straps (``VDD`` and ``VSS``),
+which run north-south over the whole core. Feed them from the chip's
+TopMetal2 straps, which run east-west across the block. The static IR-drop
+figure of the block assumes feed points at the crossings of its TopMetal1
+straps with chip TopMetal2 straps every 100 um, and the 2% limit is the
+block's own share. Keep 5 um between TopMetal2 lines where one is wider than
+5 um and they run side by side for over 50 um (the kit's TM2.bR rule); the
+block draws no TopMetal2.
+
+Clocks and resets
+-----------------
+
+``clk_core`` is 133 MHz (7.5 ns) and ``clk_apb`` 50 MHz (20 ns), and the two
+are asynchronous. Every crossing between them is inside the block. Both
+resets are asynchronous, active low, and must be asserted for at least 80 ns;
+each is released inside the block through its own synchronizer. Hold
+``test_mode`` and ``scan_en`` low in operation.
+
+Port timing
+-----------
+
+The block is signed off with these external delays, counted from the mean
+clock arrival at the block's registers, with every input driven by
+``sg13g2_buf_4`` and every output loaded with 10 fF. Minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+   * - ``smp_*``
+     - ``clk_core``
+     - 3.0
+     - 3.0
+   * - ``ref_*``
+     - ``clk_core``
+     - 3.4
+     - 3.4
+   * - ``apb_*``
+     - ``clk_apb``
+     - 9.0
+     - 9.0
+   * - ``carrier_sync``
+     - ``clk_core``
+     - 3.0
+     - 
+   * - ``gate_cmd``
+     - ``clk_core``
+     - 
+     - 2.7
+   * - ``hall_*``
+     - ``clk_core``
+     - 3.8
+     - 3.8
+   * - ``scan_*``
+     - shift clock
+     - 25% of the period
+     - 25% of the period
+
+Scan
+----
+
+Eight chains are stitched by placement: chains 0 to 6 hold the ``clk_core``
+flops and are balanced within 10%, and chain 7 holds the ``clk_apb`` flops.
+Shift runs at 25 MHz on both clocks with ``test_mode`` and ``scan_en`` high.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
+
+Hand-off views
+--------------
+
+The hand-off is GDS, the LEF abstract, Liberty timing models with the grade's
+derate for each corner, the netlist, SPEF and the SDC of each mode, all from
+one passing run. They are not built yet: the block has not been routed in a
+committed run.

@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# Own sign-off checks on the final design
+# Run from the repository root as: scripts/own/run_all.sh [BUILD_DIR]
+set -uo pipefail
+build=${1:-build/flow}
+final=$build/6_final
+grade=build/flow/grade/lib
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
+rules=$PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx
+macro=RM_IHPSG13_1P_64x64_c2_bm_bist
+mkdir -p build/own/logs
+failed=()
+
+# Run one check, keep its log and its verdict
+check() {
+    local name=$1
+    shift
+    echo "own: $name"
+    if "$@" > build/own/logs/$name.log 2>&1; then
+        tail -1 build/own/logs/$name.log
+    else
+        tail -3 build/own/logs/$name.log
+        failed+=("$name")
+    fi
+}
+
+# Clock trunk layers and widths
+check clock_trunk scripts/own/clock_trunk.tcl db=$final.odb sdc=constraints/akita_cca_func.sdc \
+    lib=$grade/sg13g2_stdcell_typ_1p20V_25C.lib
+
+# Clock tree slew at each mode and corner
+for mode in func shift; do
+    for corner in slow_1p08V_125C:slow_1p08V_125C:max typ_1p20V_25C:typ_1p20V_25C:nom fast_1p32V_m40C:fast_1p32V_m55C:min; do
+        IFS=: read -r name sram_name rc <<< "$corner"
+        check clock_slew_${mode}_$name scripts/own/clock_slew.tcl db=$final.odb sdc=constraints/akita_cca_$mode.sdc \
+            lib=$grade/sg13g2_stdcell_$name.lib lib=$grade/${macro}_$sram_name.lib \
+            parasitics=$rules/ihp-sg13g2.$rc.magic.rules mode=$mode corner=$name
+    done
+done
+
+# Scan shift through every chain
+check scan_shift scripts/own/scan_shift.py $final.v --top akita_cca \
+    --liberty $cells/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    --model $sram/verilog/$macro.v \
+    --clocks clk_core,clk_core,clk_core,clk_core,clk_core,clk_core,clk_core,clk_apb \
+    --set test_mode=1 --set scan_en=1 --set rst_core_n=1 --set rst_apb_n=1 \
+    --work build/own/scan_shift
+
+# No unknown control output after reset
+check four_state scripts/own/four_state.py $final.v --top akita_cca \
+    --liberty $cells/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    --liberty $sram/lib/${macro}_typ_1p20V_25C.lib \
+    --model $cells/verilog/sg13g2_stdcell.v --model $cells/verilog/sg13g2_udp.v \
+    --model $sram/verilog/$macro.v --work build/own/four_state
+
+# Utilization, outline, skew and insertion delay
+check floorplan_figures scripts/own/floorplan_figures.tcl db=$final.odb sdc=constraints/akita_cca_func.sdc \
+    utilization=0.52 tolerance=0.03 \
+    corner=slow_1p08V_125C:$grade/sg13g2_stdcell_slow_1p08V_125C.lib,$grade/${macro}_slow_1p08V_125C.lib \
+    corner=typ_1p20V_25C:$grade/sg13g2_stdcell_typ_1p20V_25C.lib,$grade/${macro}_typ_1p20V_25C.lib \
+    corner=fast_1p32V_m40C:$grade/sg13g2_stdcell_fast_1p32V_m40C.lib,$grade/${macro}_fast_1p32V_m55C.lib \
+    parasitics=slow_1p08V_125C:$rules/ihp-sg13g2.max.magic.rules \
+    parasitics=typ_1p20V_25C:$rules/ihp-sg13g2.nom.magic.rules \
+    parasitics=fast_1p32V_m40C:$rules/ihp-sg13g2.min.magic.rules
+
+# No TopMetal2, and its spacing rule where any is drawn
+check topmetal2 $PYTHON_EXE scripts/own/topmetal2.py $final.gds
+
+echo "own: ${#failed[@]} failed${failed[*]:+: ${failed[*]}}"
+[ ${#failed[@]} -eq 0 ]

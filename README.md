@@ -26,7 +26,8 @@ in the east.
 | Estimator rate | at most 24 cycles a coil | 24 | bench `+test=workload` (880b926) |
 | Setup slack at first placement, slow corner with derates | at least -0.375 ns | +0.031 ns | place-3 (156dac5) |
 | Bench runs on the RTL | all pass | 10 of 10 | sign-off `bench` (880b926) |
-| Coverage, lines and branches | at least 90% | see runs/ | sign-off `coverage` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | passed, 4 survivors | sign-off `mutants` (880b926) |
+| Coverage, lines and branches | at least 90% | 99.4% and 98.3% | sign-off `coverage` (880b926) |
 | Cells, locked ceiling | at most 66,000 planned | 61,063 without ABC buffers | synthesis (156dac5) |
 | Utilization | 52% | 56.9% after placement | place-3 (156dac5) |
 | Setup and hold, slow and fast corners, after routing | no negative slack | not yet measured | |
