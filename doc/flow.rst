@@ -43,6 +43,19 @@ Results go to ``build/flow`` (``BUILD_DIR``), and the graded kit views to
    * - Checks
      - ``flow/lib/check_design.tcl``, ``scripts/check_floorplan.tcl``
      - ``reports/checks.txt``
+   * - Clock tree and timing repair
+     - ``flow/lib/cts.tcl``, ``flow/akita_cca/clock_tree.tcl``
+     - ``5_1_tree.odb``, ``5_cts.odb``
+   * - Global routing, antennas and fill
+     - ``flow/lib/global_route.tcl``
+     - ``6_1_global_route.odb``
+   * - Detailed routing
+     - ``flow/lib/route.tcl``
+     - ``6_2_route.odb``
+   * - Final layout
+     - ``flow/lib/finish.tcl``, ``flow/lib/stream_gds.py``
+     - ``6_final.odb``, ``6_final.def``, ``6_final.v``,
+       ``6_final_slow.spef``, ``6_final_fast.spef``, ``6_final.gds``
 
 A stage is redone when the content of its inputs changes, not their dates.
 Each stage has a stamp under ``stamps/`` that holds the SHA-256 of every
@@ -54,6 +67,16 @@ Each OpenROAD session prints its progress as ``flow:`` lines with the elapsed
 time, and the stages write their figures to ``reports/synth_summary.txt``,
 ``reports/floorplan_size.txt``, ``reports/floorplan_bands.txt`` and
 ``reports/place_summary.txt``.
+
+The back-end stages follow placement: ``make cts``, ``make global-route``,
+``make route`` and ``make final``. Each starts from the database of the stage
+before it and saves its own, so an edit of the routing script reruns routing
+and what follows, never the tree. They load the slow and the fast corner of the
+graded views together, and each writes ``reports/STAGE_summary.txt`` (worst
+and total setup and hold slack at both corners, cell count, utilization, run
+time and the stage's own figures) and ``reports/STAGE_timing.rpt``. To keep a
+trial apart from the main results, give it its own directory, for example
+``make BUILD_DIR=build/trial route``.
 
 Grade
 -----
@@ -304,6 +327,278 @@ domain) has its last flop swapped with the nearest one that is not.
 simulation. A line ``chain ID CLOCK SCAN_IN SCAN_OUT LENGTH`` starts each
 chain and is followed by one flop instance per line, the one nearest
 ``scan_in`` first.
+
+Clock tree
+----------
+
+The core clock is built as a trunk with spines, taps and leaf trees, by
+``flow/akita_cca/clock_tree.tcl``. The script finds the SRAM column, its
+channels and the bands from the placed macros, sorts the register clock pins
+of ``clk_core`` by band, and then places and connects the upper levels itself.
+
+* A ``sg13g2_buf_16`` root sits beside the ``clk_core`` pin on the west edge.
+* The root drives the trunk, a Metal5 net that runs east along the middle of
+  the die. Its loads are one ``sg13g2_buf_16`` spine driver for each band
+  spine and for the SRAM column, and the gate drivers.
+* Each spine driver feeds a Metal4 spine running north and south. The control
+  band has two spines, at a quarter and three quarters of its width, and the
+  corridor and the PWM band one each, in their middle. Taps
+  (``sg13g2_buf_8``) hang on each spine, one for each group of about 250
+  registers, with the groups split from south to north by count.
+* The column spine runs along the west edge of the SRAM column, beside the
+  SRAMs, where Metal4 is free. Each channel has its tap and its SRAM buffer at
+  its west end, and their nets run east along the channel on Metal5. Taps in
+  the middle of the channels were tried first, and the spine's Steiner tree
+  then ran straight across the SRAMs, which global routing cannot follow.
+* The registers north of the SRAM stack are fed by two branch taps of the
+  corridor spine.
+* Each clock gate (``sg13g2_slgcp_1`` in ``cca_clock_gate``) is moved to the
+  middle of its registers and drives one ``sg13g2_buf_8`` beside it. The gates
+  west and east of the column's middle hang on three gate drivers on the
+  trunk.
+* ``clk_apb`` gets a ``sg13g2_buf_8`` root beside its pin and a small tree in
+  the control band.
+
+OpenROAD's tree builder then builds the leaf level below each tap, each gate
+buffer and the APB root (43 nets), and nothing above it. Its clusters hold at
+most 8 sinks, because the Liberty fanout limit of 8 also binds clock nets, and
+every level of the trunk above has at most 8 loads. The script stops if the
+trunk or the column spine would drive more. The builder's buffers stand at
+most 200 um apart.
+
+.. list-table:: Tree on the placed design
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Loads
+   * - Root
+     - 1
+     - trunk
+   * - Trunk
+     - 8 drivers
+     - 5 spines and 3 gate drivers
+   * - Spines and column branches
+     - 25 taps, 4 SRAM buffers, 17 clock gates
+     - 209 to 381 registers per tap, 2 SRAMs per buffer
+   * - Leaf trees
+     - placed by the tree builder
+     - at most 8 pins per net
+
+The bands and the gated groups do not come out equal, because a gated group
+has the gate and its buffer in front of its leaf tree. The script therefore
+measures the mean latency of each group at the slow corner and puts
+``sg13g2_buf_2`` cells in front of the early taps and gates, one for each
+0.12 ns that the group lies below the latest one, and repeats this until no
+group is 0.12 ns early. On the placed design the group means spread from
+0.99 ns (control band) to 1.70 ns (the estimator's gated group) before this
+step, and 136 buffers brought them to 1.59 to 1.71 ns after timing repair.
+With parasitics of global routes (two congestion passes, still overflowed)
+the group means lay between 1.67 and 1.89 ns and the SRAM clock pins at 0.80
+to 0.82 ns. Those routes still cross the SRAMs, though, and on the trial
+placement below, whose routes go around them, the registers on the worst
+paths saw 1.65 to 2.57 ns before repair, so the balance will have to be
+measured again on routed parasitics.
+
+Every register clock pin must have a slew of at most 0.2 ns at the slow corner,
+which leaves room below the 150 ps typical limit of sign-off. The script
+upsizes the driver of any pin above it, and found none on the placed design
+(worst 0.13 ns). The nets above the leaf level keep the grade's limit of
+0.4 ns.
+
+``reports/clock_latency.txt`` lists the smallest, mean and largest latency of
+the registers below each tap, gate buffer and SRAM buffer at the slow corner.
+
+Clock rule
+~~~~~~~~~~
+
+Every clock net that drives no register or SRAM clock pin gets the grade's
+double width and spacing on Metal4 and Metal5 (0.40 um and 0.42 um), and is
+routed on those two layers only. The rule is made in ``cts.tcl`` from the
+values in ``grade/clock_ndr.tcl``, because the grade writes
+``-width {Metal4:0.4 Metal5:0.4}``, which ``create_ndr`` reads as a layer
+range and ignores (ODB-1009). The form ``{Metal4:Metal5 0.4}`` gives both
+layers the width. The layers are set with ``set_routing_layers -clock``,
+which the global router applies only to clock nets that drive no register,
+so the leaf nets keep Metal2 to Metal5. On the placed design 560 nets carry the
+rule.
+
+SRAM clock
+~~~~~~~~~~
+
+The SRAM read path binds (5.46 ns clock to output at the slow corner, 6.1 ns
+with the grade), and the SRAM inputs need up to 1.38 ns of hold at the slow
+corner. A clock that reaches the SRAM earlier than the registers around it
+helps both: the read data leaves earlier, and the input hold is measured from
+an earlier edge. It costs the same time on the setup of the SRAM inputs.
+
+The offset was taken from a first tree in which the SRAM clock pins were
+sinks of the channel taps (``sram_clock_source leaf``), with buffers 100 um
+apart. Moving the SRAM clock earlier by d raises the input hold and the read
+capture setup by d and lowers the address and data setup by d. With 6.3 ns of
+input setup against a 0.62 ns hold deficit, the earliest point in the column
+is best, so each channel gets an SRAM buffer on the column spine, one level
+above the channel tap (``sram_clock_source early``). The figures below are at
+the slow corner with placement parasitics, before timing repair.
+
+.. list-table:: SRAM clock offset
+   :header-rows: 1
+
+   * - Figure
+     - First tree
+     - Final tree
+   * - SRAM clock pins
+     - 0.91 to 0.93 ns
+     - 0.76 to 0.78 ns
+   * - Channel registers, mean of each tap
+     - 1.41 to 1.44 ns
+     - 1.60 to 1.63 ns
+   * - Worst hold at an SRAM input, slow and fast
+     - -0.62 and -0.32 ns
+     - -0.075 and -0.071 ns
+   * - Worst setup of a read capture register
+     - +0.65 ns
+     - +1.21 ns
+   * - Worst setup at an SRAM input
+     - +6.33 ns (address pins)
+     - +5.41 ns
+
+The final offset is about 0.85 ns. Hold repair covers the remaining 75 ps, and
+after it the SRAM inputs have 0.108 ns of hold slack at the slow corner and
+0.050 ns at the fast corner.
+
+Timing repair
+-------------
+
+After the tree, ``cts.tcl`` sets ``clock_tree_built`` and reads the
+constraints again, so that the port budgets count from the mean arrival of the
+built tree, as sign-off's do. It keeps the clock wire estimate of Metal5,
+since the upper nets are routed there at double width, and then repairs setup
+and hold with propagated clocks at the slow and the fast corner together. The
+hold margin is 0.05 ns.
+
+Repair runs with ``test_mode`` and ``scan_en`` at 0. Sign-off holds both pins
+constant in each of its modes, so no path that starts at them is ever timed
+there, while a free scan enable timed at 7.5 ns draws repair onto every scan
+flop and clock gate (in a first run, setup repair started from -2.08 ns at the
+test enable of a PWM clock gate). The scan inputs of the flops keep their hold checks in this
+state (the repair log lists ``SCD`` endpoints), so the shift paths are
+repaired with the rest. There is no second hold pass with both pins at 1,
+because in that state the functional setup checks are off and hold repair
+could delay functional paths unseen.
+
+.. list-table:: Clock tree stage on the placed design
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - Worst setup slack
+     - -0.004 ns (one endpoint)
+     - met
+   * - Worst hold slack
+     - 0.103 ns
+     - 0.050 ns
+   * - Cells, utilization
+     - 81,900, 0.597
+     -
+   * - Hold buffers
+     - 679
+     -
+   * - Run time
+     - 265 s
+     -
+
+Routing
+-------
+
+``global_route.tcl`` routes signals on Metal2 to Metal5, and the clock nets
+above the leaf level on Metal4 and Metal5 (see `Clock rule`_). It reserves
+40% of Metal2, 30% of Metal3 and 15% of Metal4 and Metal5 for the detailed
+router. The tracks lie on the cell grid (0.48 um across, 0.42 um up), as the
+floorplan stage laid them. The stage writes ``reports/congestion.rpt``. If any
+overflow is left, it saves ``6_1_global_route_congested.odb`` for inspection,
+reports timing and stops with an error, so that detailed routing never starts
+on an overflowed design. Otherwise it repairs slew, capacitance and timing on
+the global-route parasitics (``repair_design``, then ``repair_timing`` as
+after the tree) and routes the changed nets again incrementally. It then
+repairs antennas with ``sg13g2_antennanp`` diodes and jumpers (five passes,
+30% ratio margin), fills the rows with ``sg13g2_fill_*`` cells and no decap
+cells, and reports timing on the global routes.
+
+``route.tcl`` routes in detail with Metal1 for pin access only, checks the
+antenna rules, and repairs and routes again once if a net breaks them. Its
+report adds the router's markers (``reports/route_drc.rpt``), the antenna
+count and the signal wire length, with timing on parasitics extracted with
+the kit's maximum rules.
+
+On the current placement the design does not pass global routing. After two
+congestion passes 11,712 overflow units are left (Metal2 3,585, Metal3 2,387,
+Metal4 4,818, Metal5 922), all inside the SRAM column below the top of the
+stack, and nearly all on vertical edges over an SRAM, whose capacity is zero.
+Between 183 and 326 nets have pins both north and south of an SRAM within the
+column's width, because global placement fills the channels with loop logic
+and with the repair buffers of nets that span the column, and such a net can
+only pass an SRAM around its ends. The column below the stack holds about
+3,400 cells of the SRAM wrappers, but also 3,368 other gates, 619 loop
+registers and 1,380 repair buffers. Detailed routing has therefore not been
+run. In a trial placement with soft blockages over the four channels (not part
+of the flow), the overflow after two passes fell to 1,398, left around
+``u_sram_cov``, whose data reaches the estimator north of the stack only
+around the ends of the SRAM, and the full stage routed with no overflow in
+397 s. Timing on its global routes was far from met, though.
+
+.. list-table:: Global routing of the trial placement
+   :header-rows: 1
+
+   * - Figure
+     - Before repair
+     - After repair, antennas and fill
+   * - Worst setup slack, slow
+     - -3.19 ns
+     - -1.04 ns
+   * - Total setup slack, slow
+     - -265.3 ns
+     - -282.4 ns
+   * - Worst hold slack, slow and fast
+     - -0.13 and -0.36 ns
+     - -0.53 and -0.88 ns
+
+Before repair the worst path drove 0.58 pF through a detour around the SRAMs.
+After repair the worst paths are set by clock skew. At the slow corner the
+read capture registers of ``u_sram_ref0``, which the trial moved out of their
+channel, see 3.05 ns of clock latency against 1.66 ns at the loop registers
+they feed, and at the fast corner the reciprocal and loop registers on one
+path differ by 1.25 ns. The tree was balanced on a Metal5 estimate at
+placement, so routed clock nets that detour around the SRAMs are the likely
+cause, which has not been checked. The repair itself ended at -0.106 ns setup
+and -0.006 ns hold, before the antenna repair and the report. Detailed routing
+was not started.
+
+Final layout
+------------
+
+``finish.tcl`` writes ``6_final.odb``, ``6_final.def`` and the netlist
+``6_final.v`` before any extraction, because extraction drops the router's
+patches from the database. It then extracts the slow corner with the kit's
+maximum rules and the fast corner with the minimum rules
+(``libs.tech/librelane/openrcx``), writes one SPEF for each and reports timing
+on them.
+
+``flow/lib/stream_gds.py`` streams ``6_final.gds`` from the DEF with
+KLayout. It reads the DEF with the kit's layer map and absolute LEF paths, so
+that no via is lost, replaces the LEF views of the cells and the SRAM by the
+kit's GDS, and fails on any cell that has no layout. Sign-off reads
+``build/flow/6_final.odb`` and ``build/flow/6_final.gds``, the results of the
+default ``BUILD_DIR``.
+
+``scripts/layout_picture.py`` draws a picture of the GDS with the cell area
+in light grey, the SRAMs in blue, the power grid in light yellow and the
+double-width clock wires in red:
+
+.. code-block:: sh
+
+   $PYTHON_EXE scripts/layout_picture.py build/flow/6_final.gds layout.png 1600
 
 Checks
 ------

@@ -28,11 +28,10 @@ instances.max_depth = 0
 while not instances.at_end():
     instance = instances.current_inst_element().inst()
     child = layout.cell(instance.cell_index)
-    outline = db.Region(child.begin_shapes_rec(boundary)).transformed(instance.cplx_trans)
     if child.name.startswith("RM_IHPSG13"):
-        macros += outline
+        macros.insert(instance.bbox())
     elif not child.name.startswith(("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")):
-        cells += outline
+        cells += db.Region(child.shapes(boundary)).transformed(instance.cplx_trans)
     instances.next()
 print(f"picture: {cells.count()} cell outlines, {macros.count()} macros")
 
@@ -49,14 +48,14 @@ for layer in (metal4, metal5):
             grid.insert(box)
 print(f"picture: {clock.count()} clock trunk segments, {grid.count()} grid shapes")
 
-# Draw the four groups on a flat copy, light ones first
+# Draw the four groups on a flat copy, each over the one before
 picture_layout = db.Layout()
 picture_layout.dbu = layout.dbu
 picture_top = picture_layout.create_cell(top.name)
 groups = [
-    ("cells", cells.merged(), 0xd9d9d9, 0xbfbfbf),
-    ("macros", macros, 0x9db9d9, 0x4f7fb0),
-    ("grid", grid.merged(), 0xf3e3b3, 0xe8cf8a),
+    ("grid", grid.merged(), 0xfaf0d2, 0xf2e2b0),
+    ("cells", cells.merged(), 0xd4d4d4, 0xd4d4d4),
+    ("macros", macros, 0xa9c4e2, 0x4f7fb0),
     ("clock", clock.merged(), 0xd62728, 0xd62728),
 ]
 view = lay.LayoutView()

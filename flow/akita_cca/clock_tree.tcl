@@ -1,0 +1,322 @@
+# Akita-CCA clock trunk, spines and taps
+
+# Tree cells and limits
+set clock_root_cell sg13g2_buf_16
+set clock_spine_cell sg13g2_buf_16
+set clock_tap_cell sg13g2_buf_8
+set clock_gate_buffer_cell sg13g2_buf_8
+set clock_delay_cell sg13g2_buf_2
+set clock_delay_step 0.12
+set clock_leaf_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_fanout 8
+set clock_sinks_per_tap 250
+set clock_leaf_slew 0.2
+
+# SRAM clock pins hang either on the column spine, one buffer ahead of the channel registers' taps (early),
+# or among the channel registers below the taps (leaf)
+set sram_clock_source early
+
+# Move an instance onto the row nearest (x, y), centred on x
+proc place_near {inst x y} {
+    upvar #0 block block dbu dbu
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {round($x * $dbu) < [$box xMin] || round($x * $dbu) > [$box xMax] - $width} continue
+        set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - round($y * $dbu))}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $row]
+        }
+    }
+    set row [lindex $best 1]
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set left [expr {[$box xMin] + ((round($x * $dbu) - $width / 2 - [$box xMin]) / $site) * $site}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation [expr {max($left, [$box xMin])}] [$box yMin]
+    $inst setPlacementStatus PLACED
+}
+
+# Place a new clock buffer near (x, y) and return it
+proc clock_buffer {name cell x y} {
+    upvar #0 block block
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    place_near $inst $x $y
+    return $inst
+}
+
+# Create a clock net driven by the output of a clock buffer
+proc clock_net {name driver} {
+    upvar #0 block block
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$driver findITerm X] connect $net
+    return $net
+}
+
+# Move clock pins onto a net
+proc move_sinks {iterms net} {
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# Location of an instance's pin, in um
+proc pin_xy {iterm} {
+    upvar #0 dbu dbu
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Split pins into at most count groups of equal size from south to north
+proc split_by_y {iterms count} {
+    set sorted [lsort -real -index 1 [lmap iterm $iterms {list $iterm {*}[lrange [pin_xy $iterm] 1 1]}]]
+    set total [llength $sorted]
+    set groups {}
+    for {set index 0} {$index < $count} {incr index} {
+        set first [expr {$index * $total / $count}]
+        set last [expr {($index + 1) * $total / $count - 1}]
+        if {$last >= $first} {
+            lappend groups [lmap entry [lrange $sorted $first $last] {lindex $entry 0}]
+        }
+    }
+    return $groups
+}
+
+# Median y of a group of pins
+proc median_y {iterms} {
+    set ys [lsort -real [lmap iterm $iterms {lindex [pin_xy $iterm] 1}]]
+    return [lindex $ys [expr {[llength $ys] / 2}]]
+}
+
+# Find the SRAM column, its channels and the bands
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set die [$block getDieArea]
+set srams [lsearch -all -inline -exact -not [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : ""}}] ""]
+set column_x0 [expr {[tcl::mathfunc::min {*}[lmap inst $srams {[$inst getBBox] xMin}]] / double($dbu) - $sram_side_gap}]
+set column_x1 [expr {[tcl::mathfunc::max {*}[lmap inst $srams {[$inst getBBox] xMax}]] / double($dbu) + $sram_side_gap}]
+set column_x [expr {($column_x0 + $column_x1) / 2}]
+set stack_top [expr {[tcl::mathfunc::max {*}[lmap inst $srams {[$inst getBBox] yMax}]] / double($dbu)}]
+set corridor_x1 [expr {$column_x1 + $corridor_width}]
+set channels {}
+foreach upper $srams {
+    if {[$upper getOrient] ne "R0"} continue
+    foreach lower $srams {
+        set gap [expr {([[$upper getBBox] yMin] - [[$lower getBBox] yMax]) / double($dbu)}]
+        if {[$lower getOrient] eq "MX" && $gap > 0 && $gap <= $sram_channel + 1.0} {
+            set y [expr {([[$upper getBBox] yMin] + [[$lower getBBox] yMax]) / 2.0 / $dbu}]
+            lappend channels [list $y [list $upper $lower]]
+        }
+    }
+}
+set channels [lsort -real -index 0 $channels]
+puts [format "clock: SRAM column x %.2f to %.2f, stack top %.2f, %d channels, corridor to %.2f" \
+    $column_x0 $column_x1 $stack_top [llength $channels] $corridor_x1]
+
+# Sort the core clock's pins into gates, SRAMs and registers by band
+set clock_port [$block findBTerm clk_core]
+set port_net [$clock_port getNet]
+set gates {}
+set sram_pins {}
+set bands [dict create control {} column {} corridor {} pwm {}]
+foreach iterm [$port_net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq "sg13g2_slgcp_1"} {
+        lappend gates [$iterm getInst]
+        continue
+    }
+    if {[$master isBlock]} {
+        lappend sram_pins $iterm
+        continue
+    }
+    lassign [pin_xy $iterm] x y
+    if {$x < $column_x0} {
+        dict lappend bands control $iterm
+    } elseif {$x < $column_x1} {
+        dict lappend bands column $iterm
+    } elseif {$x < $corridor_x1} {
+        dict lappend bands corridor $iterm
+    } else {
+        dict lappend bands pwm $iterm
+    }
+}
+dict for {band iterms} $bands {
+    puts "clock: [llength $iterms] register clock pins in the $band band"
+}
+puts "clock: [llength $gates] clock gates, [llength $sram_pins] SRAM clock pins"
+
+# Split the column registers between the channels and the area north of the SRAMs
+set column_pins [dict get $bands column]
+set north_pins {}
+set channel_pins [lrepeat [llength $channels] {}]
+foreach iterm $column_pins {
+    set y [lindex [pin_xy $iterm] 1]
+    if {$y > $stack_top + $sram_halo_y} {
+        lappend north_pins $iterm
+        continue
+    }
+    set nearest 0
+    for {set index 1} {$index < [llength $channels]} {incr index} {
+        if {abs($y - [lindex $channels $index 0]) < abs($y - [lindex $channels $nearest 0])} {
+            set nearest $index
+        }
+    }
+    lset channel_pins $nearest [concat [lindex $channel_pins $nearest] [list $iterm]]
+}
+
+# Buffer the root beside the clock port
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+set root [clock_buffer clock_root $clock_root_cell [expr {$core_x0 + 2.0}] $port_y]
+[$root findITerm A] connect $port_net
+set trunk [clock_net clock_trunk $root]
+
+# Run the trunk east along the middle of the die, with a spine driver for each band
+set trunk_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+set control_count [expr {int(ceil([llength [dict get $bands control]] / double($clock_fanout * $clock_sinks_per_tap)))}]
+set control_width [expr {$column_x0 - $core_x0}]
+set spines {}
+for {set index 0} {$index < $control_count} {incr index} {
+    set x [expr {$core_x0 + ($index + 0.5) * $control_width / $control_count}]
+    set x1 [expr {$core_x0 + ($index + 1) * $control_width / $control_count}]
+    set iterms {}
+    foreach iterm [dict get $bands control] {
+        set pin_x [lindex [pin_xy $iterm] 0]
+        if {$pin_x >= $x1 - $control_width / $control_count && ($pin_x < $x1 || $index == $control_count - 1)} {
+            lappend iterms $iterm
+        }
+    }
+    lappend spines [list control$index $x $iterms]
+}
+lappend spines [list corridor [expr {$column_x1 + $corridor_width / 2}] [dict get $bands corridor] $north_pins]
+lappend spines [list pwm [expr {($corridor_x1 + $core_x1) / 2}] [dict get $bands pwm]]
+
+# Hang taps on each band spine, one for each group of registers from south to north.
+# The corridor spine also feeds the area north of the SRAMs through branches west on Metal5.
+set leaf_nets {}
+set trunk_loads 0
+foreach spine $spines {
+    lassign $spine name x iterms branch_pins
+    set driver [clock_buffer clock_spine_$name $clock_spine_cell $x $trunk_y]
+    [$driver findITerm A] connect $trunk
+    incr trunk_loads
+    set spine_net [clock_net clock_spine_$name $driver]
+    set branch_count [expr {int(ceil([llength $branch_pins] / double($clock_sinks_per_tap)))}]
+    set count [expr {min($clock_fanout - $branch_count, int(ceil([llength $iterms] / double($clock_sinks_per_tap))))}]
+    set index 0
+    foreach group [split_by_y $iterms $count] {
+        set tap [clock_buffer clock_tap_${name}_$index $clock_tap_cell $x [median_y $group]]
+        [$tap findITerm A] connect $spine_net
+        set tap_net [clock_net clock_tap_${name}_$index $tap]
+        move_sinks $group $tap_net
+        lappend leaf_nets $tap_net
+        incr index
+    }
+    set branch 0
+    foreach group [split_by_y $branch_pins $branch_count] {
+        set tap [clock_buffer clock_tap_north$branch $clock_tap_cell $column_x [median_y $group]]
+        [$tap findITerm A] connect $spine_net
+        set tap_net [clock_net clock_tap_north$branch $tap]
+        move_sinks $group $tap_net
+        lappend leaf_nets $tap_net
+        incr branch
+    }
+    puts "clock: spine $name at x [format %.2f $x], $index taps for [llength $iterms] registers,\
+        $branch branch taps for [llength $branch_pins]"
+}
+
+# Feed the SRAM column from a spine along its west edge. The taps and SRAM buffers stand at the west end of each
+# channel, so that the spine runs north and south beside the SRAMs, where Metal4 is free, and each branch runs east
+# along its channel. With the taps in the channels' middle, the spine's Steiner tree crossed the SRAMs.
+set mouth_x [expr {$column_x0 + 2 * $sram_side_gap}]
+set driver [clock_buffer clock_spine_column $clock_spine_cell [expr {$column_x0 - $sram_halo_x}] $trunk_y]
+[$driver findITerm A] connect $trunk
+incr trunk_loads
+set column_net [clock_net clock_spine_column $driver]
+set column_loads 0
+set index 0
+foreach channel $channels pins $channel_pins {
+    lassign $channel y pair
+    set tap [clock_buffer clock_tap_channel$index $clock_tap_cell $mouth_x $y]
+    [$tap findITerm A] connect $column_net
+    incr column_loads
+    set tap_net [clock_net clock_tap_channel$index $tap]
+    move_sinks $pins $tap_net
+    lappend leaf_nets $tap_net
+    set sram_clocks [lmap sram $pair {$sram findITerm A_CLK}]
+    if {$sram_clock_source eq "early"} {
+        set buffer [clock_buffer clock_sram$index $clock_tap_cell $mouth_x [expr {$y + 2 * $row_height}]]
+        [$buffer findITerm A] connect $column_net
+        incr column_loads
+        move_sinks $sram_clocks [clock_net clock_sram$index $buffer]
+    } else {
+        move_sinks $sram_clocks $tap_net
+    }
+    puts "clock: channel $index at y [format %.2f $y], [llength $pins] registers, SRAM clocks $sram_clock_source"
+    incr index
+}
+puts "clock: column spine with $column_loads loads"
+if {$column_loads > $clock_fanout} {
+    error "clock: the column spine drives $column_loads loads, more than $clock_fanout"
+}
+
+# Move each clock gate to the middle of its registers, and feed the gates on each side of the column from drivers
+# on the trunk. Placement leaves a gate by its enable logic, up to 800 um from its registers.
+set gate_groups [dict create]
+foreach gate $gates {
+    set gated_pins [lsearch -all -inline -not -exact [[[$gate findITerm GCLK] getNet] getITerms] [$gate findITerm GCLK]]
+    set xs [lmap iterm $gated_pins {lindex [pin_xy $iterm] 0}]
+    set ys [lmap iterm $gated_pins {lindex [pin_xy $iterm] 1}]
+    place_near $gate [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [pin_xy [$gate findITerm CLK]] x y
+    dict lappend gate_groups [expr {$x < $column_x ? "west" : "east"}] $gate
+}
+set index 0
+dict for {band members} $gate_groups {
+    set count [expr {int(ceil([llength $members] / double($clock_fanout)))}]
+    foreach group [split_by_y [lmap gate $members {$gate findITerm CLK}] $count] {
+        set xs [lmap iterm $group {lindex [pin_xy $iterm] 0}]
+        set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+        set driver [clock_buffer clock_gate_driver$index $clock_tap_cell $x [median_y $group]]
+        [$driver findITerm A] connect $trunk
+        incr trunk_loads
+        move_sinks $group [clock_net clock_gate_driver$index $driver]
+        incr index
+    }
+}
+set index 0
+foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    lassign [pin_xy [$gate findITerm GCLK]] x y
+    set buffer [clock_buffer clock_gate_buffer$index $clock_gate_buffer_cell [expr {$x + 3.0}] $y]
+    set gated_pins [$gated_net getITerms]
+    set buffered_net [clock_net clock_gate_buffer$index $buffer]
+    move_sinks [lsearch -all -inline -not -exact $gated_pins [$gate findITerm GCLK]] $buffered_net
+    [$buffer findITerm A] connect $gated_net
+    $gated_net setSigType CLOCK
+    lappend leaf_nets $buffered_net
+    incr index
+}
+puts "clock: trunk with $trunk_loads loads, $index clock gates buffered"
+if {$trunk_loads > $clock_fanout} {
+    error "clock: the trunk drives $trunk_loads loads, more than $clock_fanout"
+}
+
+# Buffer the APB clock at its port, for a small tree in the control band
+set apb_port [$block findBTerm clk_apb]
+set apb_net [$apb_port getNet]
+set apb_pins [$apb_net getITerms]
+set apb_box [[lindex [$apb_port getBPins] 0] getBBox]
+set apb_root [clock_buffer clock_apb_root $clock_tap_cell [expr {$core_x0 + 2.0}] \
+    [expr {([$apb_box yMin] + [$apb_box yMax]) / 2.0 / $dbu}]]
+[$apb_root findITerm A] connect $apb_net
+set apb_tree [clock_net clock_apb_root $apb_root]
+move_sinks $apb_pins $apb_tree
+lappend leaf_nets $apb_tree
+$port_net setSigType CLOCK
+$apb_net setSigType CLOCK
+puts "clock: [llength $leaf_nets] nets for the leaf trees"

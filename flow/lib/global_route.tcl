@@ -1,0 +1,69 @@
+# Global routing, antenna repair and fill
+source flow/akita_cca/setup.tcl
+set stage global_route
+set stage_input $build_dir/5_cts.odb
+source flow/lib/open_corners.tcl
+set ::clock_tree_built 1
+source flow/lib/constraints.tcl
+source flow/akita_cca/clock.tcl
+set_propagated_clock [all_clocks]
+
+# Keep signals off Metal1, and clock nets above the leaf level on Metal4 and Metal5.
+# The global router applies the clock range only to clock nets that drive no register or SRAM.
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+
+# Reserve routing resources per layer, most on the crowded lower layers
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# Route globally and count what overflows
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/congestion.rpt -allow_congestion -verbose
+progress "global route"
+set overflow 0
+if {[file exists $build_dir/reports/congestion.rpt]} {
+    set file [open $build_dir/reports/congestion.rpt]
+    set overflow [regexp -all -line {^violation type} [read $file]]
+    close $file
+}
+set stage_figures [dict create overflow_markers $overflow]
+
+# Stop on overflow, so that detailed routing never starts on it, and keep the routes for inspection
+if {$overflow} {
+    write_db $build_dir/6_1_global_route_congested.odb
+    estimate_parasitics -global_routing
+    source flow/lib/stage_report.tcl
+    error "global route: $overflow congestion markers, see $build_dir/reports/congestion.rpt"
+}
+
+# Repair slew, capacitance and timing on the global routes, in the functional state as after the tree, and
+# route the changed nets again
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental
+progress "design repair on the global routes"
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+progress "timing repair on the global routes"
+
+# Protect long nets with diodes, then fill the rows without decap cells
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+progress "antenna repair"
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+write_db $build_dir/6_1_global_route.odb
+progress "fill"
+
+# Report timing on the global routes
+estimate_parasitics -global_routing
+source flow/lib/stage_report.tcl

@@ -1,0 +1,48 @@
+# Detailed routing
+source flow/akita_cca/setup.tcl
+set stage route
+set stage_input $build_dir/6_1_global_route.odb
+source flow/lib/open_corners.tcl
+set ::clock_tree_built 1
+source flow/lib/constraints.tcl
+set_propagated_clock [all_clocks]
+
+# Route on the global guides, Metal1 for pin access only
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+    -save_guide_updates -verbose 1
+progress "detailed route"
+
+# Repair antennas left by the router once, and route the changed nets again
+check_antennas -report_file $build_dir/reports/antenna.rpt
+set antennas [ant::antenna_violation_count]
+if {$antennas} {
+    puts "route: $antennas nets break the antenna rule, repairing"
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+        -save_guide_updates -verbose 1
+    check_antennas -report_file $build_dir/reports/antenna.rpt
+    set antennas [ant::antenna_violation_count]
+    progress "antenna repair"
+}
+global_connect
+write_db $build_dir/6_2_route.odb
+
+# Count the router's markers and the signal wire
+set markers 0
+if {[file exists $build_dir/reports/route_drc.rpt]} {
+    set file [open $build_dir/reports/route_drc.rpt]
+    set markers [regexp -all -line {^violation type} [read $file]]
+    close $file
+}
+set length 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    incr length [[$net getWire] getLength]
+}
+set stage_figures [dict create router_violations $markers antenna_violations $antennas \
+    wire_length_um [format %.0f [expr {$length / double($dbu)}]]]
+
+# Report timing on parasitics extracted at the slow corner's rules
+define_process_corner -ext_model_index 0 slow
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.max.magic.rules
+source flow/lib/stage_report.tcl
