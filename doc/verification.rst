@@ -270,7 +270,9 @@ Runs
      - Parameter and covariance words with low bits set, near-singular
        covariance on a row of coils, one column of coils idle for ten
        sweeps and then excited, a diagonal ceiling below the covariance,
-       then an estimator overrun
+       an estimator overrun, then ten passes that place the step 11
+       comparison within a bit of ``EST_P_CEIL`` and the step 6 sum across
+       long carry and borrow runs of ``EST_LAMBDA``
      - idle coils' words exactly unchanged after every sweep, all estimates
        equal to the model's, that the low bits change the update, the p12
        bound on every updated coil, ``EST_OVERRUN``
@@ -285,10 +287,10 @@ Runs
 Results
 -------
 
-The table gives the last run of every run with the default seed, built with
-Verilator 5.046 as above, on the RTL as committed when the table was made
-(wall time on the 15-core build machine with other jobs running). Seeds 2 and 3 and a
-``clk_core`` period of 10 ns give the same verdicts.
+The table gives the last run of every run with the default seed, from
+sign-off's bench check with two cores (Verilator 5.046), on the RTL as
+committed when the table was made. Seeds 2 and 3 and a ``clk_core`` period
+of 10 ns give the same verdicts.
 
 .. list-table::
    :header-rows: 1
@@ -313,11 +315,11 @@ Verilator 5.046 as above, on the RTL as committed when the table was made
        specification states
    * - ``+test=streams``
      - pass
-     - 0.4 s
+     - 0.5 s
      -
    * - ``+test=apb``
      - pass
-     - 1.0 s
+     - 0.9 s
      -
    * - ``+test=pwm``
      - pass
@@ -325,7 +327,7 @@ Verilator 5.046 as above, on the RTL as committed when the table was made
      -
    * - ``+test=extremes``
      - pass
-     - 0.8 s
+     - 0.7 s
      -
    * - ``+test=references``
      - pass
@@ -334,28 +336,105 @@ Verilator 5.046 as above, on the RTL as committed when the table was made
        used, 4 or fewer was not, as the model predicts
    * - ``+test=rowload``
      - pass
-     - 0.7 s
+     - 0.5 s
      - row g written 29 + 16g or 30 + 16g cycles after beat 0, by the slot
        phase of beat 0; row 7 at 141 and 142, and ``SWEEP_LAT_MAX`` 142
    * - ``+test=estimator``
      - pass
-     - 0.8 s
+     - 3.7 s
      - the low bits change the update of 7 of 8 coils; idle coils unchanged
-       over ten sweeps
+       over ten sweeps; the step 11 and step 6 passes below reached every
+       planned value but one, and every covariance and parameter word
+       matched the model
    * - ``+test=regressor``
      - pass
-     - 0.3 s
+     - 0.5 s
      - measured weights 64, 0, 64, 58 or 59, 58 or 59, 48 or 49, 29 or 30 and
        6 or 7 sixty-fourths
 
-All ten runs together take about 8 s on the RTL, and sign-off's bench
-check passes them all (commit 880b926). Sign-off's coverage check measured
-99.4% of the RTL's lines and 98.3% of its branches. Its mutant check caught
-enough of the drawn mutants to pass, with four survivors that want better
-tests: three in the estimator's prefix adders and ceiling comparator
-(``cca_est_adder`` group propagate bits stuck at 1, an inverted bit of the
-compared value) and one in the APB side's read data while the core is down
-(the data register of an error response is not compared).
+All ten runs together take about 11 s on the RTL (10.7 s in the last bench
+check), and sign-off's bench check passes them all. Seeds 2 and 3 and the
+10 ns period were repeated for the estimator run after its last change.
+Sign-off's coverage check measured 99.4% of the RTL's lines and 98.3% of its
+branches before the directed estimator passes below were added.
+
+The estimator run ends with ten directed passes, added because three mutants
+in the estimator's comparator and adders survived the other cases. In every
+pass each coil gets the same current in two sweeps, so its regressor is
+(phi1, 0), and g2, k2 and p12 stay zero. The covariance word then sets the
+term under test, and the testbench finds each word by searching the model
+for the value that gives the wanted term. After each pass both estimator
+windows are compared with the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Passes
+     - Settings
+     - Values per pass
+   * - Step 11, five passes
+     - ``EST_P_CEIL`` 0x555555, 0x2AAAAA, 0x7FFFFF, 0x400000 and 0x0003F0,
+       with ``EST_INV_LAMBDA`` 4215381 for the first and third and 0x3FFFFF
+       for the others, so that every value of a11 can be reached
+     - a11 equal to the ceiling with one bit inverted (23 coils), a11 with a
+       borrow or carry run that ends at each bit (22), a11 and a22 within two
+       of the ceiling (10), a22 with one of nine bits inverted (9). A value
+       below 2 is replaced by the ceiling plus 3. All 320 values were reached
+       exactly
+   * - Step 6, five passes
+     - ``EST_LAMBDA`` 0x00FFFF, 0x015555, 0x02AAAA, 0x03FFFF and 0xFFFFFF,
+       ``EST_EXC_TH`` 1
+     - s that carries into each zero bit of ``LAMBDA`` and stops there, s as
+       one bit, as the complement of ``LAMBDA`` plus one bit (a carry into
+       bit 23) and as minus one bit (a borrow to the top), random s in the
+       coils that are left. Every value but one was reached (-2^23 needs a
+       current of 32768)
+
+Note that these settings of ``EST_LAMBDA`` and ``EST_INV_LAMBDA`` lie outside
+their use as a forgetting factor. They are there to place the sums.
+
+Sign-off's mutant check (default draw, two cores, 446 s) now catches 30 of
+the 30 drawn mutants and 19 of the 20 in control logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Before the directed passes
+     - Now
+   * - ``cca_est_adder`` line 39, group propagate bit 34 of the step 11
+       comparator's subtractor stuck at 1
+     - survived
+     - caught by the estimator run, ceilings 0x2AAAAA and 0x0003F0
+   * - ``cca_est_compare`` line 17, bit 4 of the compared value inverted
+     - survived
+     - caught by the estimator run, ceilings 0x2AAAAA and 0x0003F0
+   * - ``cca_est_adder`` line 39, group propagate bit 125 of the step 6
+       adder stuck at 1
+     - survived
+     - caught by the estimator run in each step 6 pass with ``LAMBDA``
+       below 0xFFFFFF, one covariance word each
+   * - ``cca_apb`` line 170, the read-data register loaded as for an error
+       in every cycle
+     - survived
+     - survives
+
+The step 6 mutant was first caught only by a random value of s with a carry
+that stopped at bit 21. The family of carries that stop at each zero bit of
+``LAMBDA`` was then added, and it catches the mutant without the random
+values.
+
+The APB mutant loads zero into the read-data register in every cycle in which
+no response is loaded. Every read in the ten runs still returned the model's
+data in the cycle in which ``apb_pready`` was high wherever the model knew
+the word, and an error response
+returns zero with or without the mutant, so the check of ``apb_prdata`` on
+PSLVERR cannot see it. The mutant only changes ``apb_prdata`` after a
+transfer has completed, where the interface specification leaves the value
+open and an APB4 requester does not sample it. No test of the documented
+behaviour at the ports can catch it. It would take a rule for ``apb_prdata``
+between transfers in the interface specification (for example, that it holds
+the last read data) and a check of that rule.
 
 Not covered
 -----------
@@ -377,6 +456,13 @@ Not covered
   checked against 24, the issue interval with one multiplier.
 * The estimates are compared with the model, not judged against the plant:
   the runs print the rms error against the plant's R and L for information.
+* ``apb_prdata`` is compared only in the cycle in which ``apb_pready``
+  completes a transfer, because the interface specification defines it only
+  there. A fault that changes the read data after that cycle is not seen.
+* The step 6 passes see ``den`` only through the words it changes. An error
+  of a few units in a ``den`` near 2^23 can round away in ``rd``. Only the
+  passes with ``LAMBDA`` 0x015555 and 0x02AAAA keep ``den`` near 2^17 for
+  the carries that stop at the low bits.
 
 Open questions
 --------------

@@ -45,3 +45,31 @@ stage did not produce the figure.
      - 
      - 
      - 78,358 / 56.9%
+   * - `cts-1 <cts_01_tree_and_repair.rst>`_
+     - place-2 database (0f76c6f), scripts of c7c4c2b
+     - clock tree
+     - -0.004
+     - -0.004
+     - +0.103 slow, +0.050 fast
+     - 
+     - 
+     - 81,900 / 59.7%
+   * - `grt-1 <grt_01_sram_column_overflow.rst>`_
+     - as cts-1
+     - global route, failed
+     - 
+     - 
+     - 
+     - 11,712
+     - not run
+     - 
+   * - `grt-2 <grt_01_sram_column_overflow.rst>`_ (trial)
+     - as cts-1, soft blockages over the channels
+     - global route
+     - -1.042
+     - -282.4
+     - -0.527 slow, -0.882 fast
+     - 0
+     - not run
+     - 83,749 / 60.7%
+

@@ -42,7 +42,7 @@ done
 # Scan shift through every chain
 check scan_shift scripts/own/scan_shift.py $final.v --top akita_cca \
     --liberty $cells/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-    --model $sram/verilog/$macro.v \
+    --model $sram/verilog/$macro.v --model $sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     --clocks clk_core,clk_core,clk_core,clk_core,clk_core,clk_core,clk_core,clk_apb \
     --set test_mode=1 --set scan_en=1 --set rst_core_n=1 --set rst_apb_n=1 \
     --work build/own/scan_shift
@@ -52,7 +52,7 @@ check four_state scripts/own/four_state.py $final.v --top akita_cca \
     --liberty $cells/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     --liberty $sram/lib/${macro}_typ_1p20V_25C.lib \
     --model $cells/verilog/sg13g2_stdcell.v --model $cells/verilog/sg13g2_udp.v \
-    --model $sram/verilog/$macro.v --work build/own/four_state
+    --model $sram/verilog/$macro.v --model $sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v --work build/own/four_state
 
 # Utilization, outline, skew and insertion delay
 check floorplan_figures scripts/own/floorplan_figures.tcl db=$final.odb sdc=constraints/akita_cca_func.sdc \
