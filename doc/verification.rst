@@ -439,6 +439,11 @@ the last read data) and a check of that rule.
 Not covered
 -----------
 
+* The bench runs the design with its default ``ESTIMATOR_MULTIPLIERS`` of 1,
+  since a bench may not override the design's parameters. The setting of 2
+  was compared with ``est_coil`` in a unit bench of the estimator (2,977
+  coils issued, every written word equal to the model's), which is not part
+  of the repository.
 * Scan (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) is held at
   zero and never checked.
 * ``STATUS.INIT_BUSY`` is not compared, because the initialization ends

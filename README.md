@@ -13,7 +13,7 @@ continuous-duty grade, as one flat level with eight 64x64 SRAMs.
 
 ![Placed layout](runs/layout.png)
 
-The picture shows the placed layout of run place-3 (commit 156dac5): the
+The picture shows the placed layout of run place-3 (commit 156dac5), drawn with every layer: the
 control band in the west, the column of eight SRAMs in four face-to-face
 pairs from the south edge with the estimator north of it, and the PWM band
 in the east.
@@ -24,18 +24,29 @@ in the east.
 |---|---|---|---|
 | Sweep latency, beat 0 to row 7's shadow write | at most 145 cycles | 142 | bench `+test=workload` (880b926) |
 | Estimator rate | at most 24 cycles a coil | 24 | bench `+test=workload` (880b926) |
-| Setup slack at first placement, slow corner with derates | at least -0.375 ns | +0.031 ns | place-3 (156dac5) |
 | Bench runs on the RTL | all pass | 10 of 10 | sign-off `bench` (880b926) |
-| Mutants caught | 26 of 30, and 14 of 20 in control | passed, 4 survivors | sign-off `mutants` (880b926) |
 | Coverage, lines and branches | at least 90% | 99.4% and 98.3% | sign-off `coverage` (880b926) |
-| Cells, locked ceiling | at most 66,000 planned | 61,063 without ABC buffers | synthesis (156dac5) |
-| Utilization | 52% | 56.9% after placement | place-3 (156dac5) |
-| Setup and hold, slow and fast corners, after routing | no negative slack | not yet measured | |
-| DRC, LVS, IR drop, antennas | clean, within 2% | not yet measured | |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 | sign-off `mutants` (bench of cb718b6) |
+| Cells | locked ceiling 66,000 | 61,063 without ABC buffers | synthesis (156dac5) |
+| Setup slack at first placement, slow corner, derates, ideal clocks | at least -0.375 ns | +0.031 ns | place-3 (156dac5) |
+| Setup and hold after the clock tree, slow and fast corners | no negative slack | -0.004 ns setup, +0.103 / +0.050 ns hold | cts-1 |
+| Global-route overflow | none | 11,712 | grt-1, failed |
+| Utilization, cells after scan plus SRAMs over the core | 52% | 52.0% at the floorplan, 59.7% after the tree | floorplan of place-3, cts-1 |
+| No unknown control output after reset (Icarus, four-state) | none | none | own `four_state` on the place-3 netlist |
+| Setup and hold after routing, DRC, LVS, antennas, IR drop | clean, IR within 2% | not measured | no routed database yet |
 
-The block is **not signed off**. The design has not yet been routed and no
-whole `signoff run` has been made; what is open is listed in
-`signoff/pending` and in runs/.
+Figures from runs place-1 to grt-2 are recorded in runs/. The design is one
+flat level, so its own timing is its flat timing.
+
+## Status
+
+The block is **not signed off**. RTL, model, bench, constraints and the flow
+through placement are complete, and CI holds them. The clock tree meets
+timing, but global routing overflows over the SRAM column because placement
+fills the SRAM channels with logic whose nets cross the SRAMs (run grt-1);
+routing, the GDS, the whole `signoff run` and the hand-off views are open.
+Every open item is listed in `signoff/pending` with its figure. RTL freeze has
+not been declared, so the outline still follows the synthesized netlist.
 
 ## Running
 
