@@ -204,8 +204,19 @@ part.
 Runs so far
 -----------
 
-The block is not routed yet, so none of the scripts has run on ``akita_cca``.
-Each was run on small scratch inputs under ``build/own/``, which are not part of
+The block is not routed yet, so the layout scripts have not run on
+``akita_cca``. The two simulations ran on the netlist of the placed database
+of run place-3 (commit 156dac5), written by OpenROAD with its scan chains
+stitched:
+
+* ``four_state``: PASS, no unknown sample of the control outputs after both
+  resets.
+* ``scan_shift``: PASS, the seven ``clk_core`` chains of 1,339 or 1,340
+  flops and the ``clk_apb`` chain of 96 flops each delivered 65 of 65 bits
+  after exactly their length in clocks. The SRAM model needs the kit's
+  ``RM_IHPSG13_1P_core_behavioral_bm_bist.v`` as a second ``--model``.
+
+Each script was also run on small scratch inputs under ``build/own/``, which are not part of
 the repository: a small routed IHP database with two clocks, a clock gate and
 eight scan chains, its netlists, and two hand-made GDS files. Each script was
 seen to fail on a bad input made there.
