@@ -33,6 +33,7 @@ in the east.
 | Global-route overflow | none | 11,712 | grt-1, failed |
 | Utilization, cells after scan plus SRAMs over the core | 52% | 52.0% at the floorplan, 59.7% after the tree | floorplan of place-3, cts-1 |
 | No unknown control output after reset (Icarus, four-state) | none | none | own `four_state` on the place-3 netlist |
+| Scan shift through all eight chains | every bit arrives | 65 of 65 bits on each chain | own `scan_shift` on the place-3 netlist |
 | Setup and hold after routing, DRC, LVS, antennas, IR drop | clean, IR within 2% | not measured | no routed database yet |
 
 Figures from runs place-1 to grt-2 are recorded in runs/. The design is one
