@@ -20,7 +20,7 @@ KIT_VIEWS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef
 SESSION := flow/lib/open.tcl flow/akita_cca/setup.tcl $(GRADE_DIR)/grade.tcl
 CONSTRAINTS := flow/lib/constraints.tcl flow/lib/parasitics.tcl constraints/akita_cca_func.sdc constraints/akita_cca_shift.sdc
 
-.PHONY: all grade synth floorplan pdn place cts global-route route final ci-flow check-floorplan clean-flow FORCE ci
+.PHONY: all grade synth floorplan pdn place cts global-route route final ci-flow check-floorplan clean-flow FORCE ci signoff
 .DELETE_ON_ERROR:
 
 all: check-floorplan
@@ -150,3 +150,13 @@ clean-flow:
 # Landing checks: bench checks on the RTL beside the flow through placement, then the early sign-off
 ci:
 	CI_FUNCTION_CHECKS=lock,design,bench,mutants bash scripts/ci.sh
+
+# Whole sign-off: the command on the final layout, then the project's own checks.
+# The supply feed points are regenerated from the final grid and must equal the committed ones.
+signoff: $(BUILD_DIR)/6_final.gds
+	DB=$(BUILD_DIR)/6_final.odb OUT=$(BUILD_DIR)/power_sources.toml $(OPENROAD) scripts/power_sources.tcl
+	@cmp -s $(BUILD_DIR)/power_sources.toml signoff/akita_cca_power.toml || \
+		{ echo "signoff: FAIL  signoff/akita_cca_power.toml differs from the final grid; copy $(BUILD_DIR)/power_sources.toml"; exit 1; }
+	signoff run signoff/akita_cca.toml -D stage=$(BUILD_DIR)/6_final -j 8; \
+		status=$$?; scripts/own/run_all.sh $(BUILD_DIR) || status=1; exit $$status
+

@@ -1,4 +1,4 @@
-include = "signoff/akita_cca.limits.toml"
+include = ["signoff/akita_cca.limits.toml", "signoff/akita_cca_power.toml"]
 design = "design.json"
 
 [vars]
