@@ -34,6 +34,7 @@ in the east.
 | Utilization, cells after scan plus SRAMs over the core | 52% | 52.0% at the floorplan, 59.7% after the tree | floorplan of place-3, cts-1 |
 | No unknown control output after reset (Icarus, four-state) | none | none | own `four_state` on the place-3 netlist |
 | Scan shift through all eight chains | every bit arrives | 65 of 65 bits on each chain | own `scan_shift` on the place-3 netlist |
+| Bench on netlists, from random and all-ones starts | all pass | all pass on the synthesized and the placed netlist | sign-off `gatesim` on place-3 (156dac5) |
 | Setup and hold after routing, DRC, LVS, antennas, IR drop | clean, IR within 2% | not measured | no routed database yet |
 
 Figures from runs place-1 to grt-2 are recorded in runs/. The design is one
