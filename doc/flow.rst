@@ -304,8 +304,28 @@ Metal5 tracks, which the floorplan check measures.
 Placement and scan
 ------------------
 
-Global placement is timing driven at a target density of 0.62. Tie cells
-are then split so that each load has its own, and the scan chains are
+Global placement is timing driven at a target density of 0.62. The SRAM
+channels are kept for the cells of the two wrappers (``u_sram_*``) of their
+pair. Any other cell in a channel has nets that leave it to the north or the
+south, and those can only pass an SRAM around its ends, because the SRAM
+blocks Metal1 to Metal4 and Metal5 runs east-west. A first global placement,
+by wire length only, finds where the wrapper cells want to be. Each wrapper
+cell is then moved into its own channel, clear of the half-row keep-outs, and
+fixed there, and a soft placement blockage is put over each channel. The
+timing-driven global placement that follows keeps all other cells out of the
+channels. The blockages are removed again before legalization, so that the
+buffers of the tree and of later repairs can still stand in a channel. Exclusive regions for the
+channels were tried first, and the global placer stopped on them with
+GPL-0307 (divergence), because the sparse channel regions had converged long
+before the rest of the core.
+
+With the wrappers fixed, the stage ends at -1.561 ns of worst slack with ideal
+clocks (TNS -41.06 ns, 79,247 cells, utilization 0.572, 491 s), against
++0.031 ns when the channels were left open. The failing paths end at the
+write data registers in the channels, through ``sg13g2_buf_1`` buffers from
+design repair, and setup repair after the tree closes them.
+
+Tie cells are then split so that each load has its own, and the scan chains are
 stitched on the placed flops. Every flop was replaced by its scan twin in
 the floorplan stage (``scan_replace``), because that command fails once the
 power grid exists. Design repair and detailed placement follow, and the
@@ -360,7 +380,7 @@ of ``clk_core`` by band, and then places and connects the upper levels itself.
   the control band.
 
 OpenROAD's tree builder then builds the leaf level below each tap, each gate
-buffer and the APB root (43 nets), and nothing above it. Its clusters hold at
+buffer and the APB root (46 nets), and nothing above it. Its clusters hold at
 most 8 sinks, because the Liberty fanout limit of 8 also binds clock nets, and
 every level of the trunk above has at most 8 loads. The script stops if the
 trunk or the column spine would drive more. The builder's buffers stand at
@@ -379,8 +399,8 @@ most 200 um apart.
      - 8 drivers
      - 5 spines and 3 gate drivers
    * - Spines and column branches
-     - 25 taps, 4 SRAM buffers, 17 clock gates
-     - 209 to 381 registers per tap, 2 SRAMs per buffer
+     - 28 taps, 4 SRAM buffers, 17 clock gates
+     - 187 to 274 registers per tap, 2 SRAMs per buffer
    * - Leaf trees
      - placed by the tree builder
      - at most 8 pins per net
@@ -390,15 +410,14 @@ has the gate and its buffer in front of its leaf tree. The script therefore
 measures the mean latency of each group at the slow corner and puts
 ``sg13g2_buf_2`` cells in front of the early taps and gates, one for each
 0.12 ns that the group lies below the latest one, and repeats this until no
-group is 0.12 ns early. On the placed design the group means spread from
-0.99 ns (control band) to 1.70 ns (the estimator's gated group) before this
-step, and 136 buffers brought them to 1.59 to 1.71 ns after timing repair.
-With parasitics of global routes (two congestion passes, still overflowed)
-the group means lay between 1.67 and 1.89 ns and the SRAM clock pins at 0.80
-to 0.82 ns. Those routes still cross the SRAMs, though, and on the trial
-placement below, whose routes go around them, the registers on the worst
-paths saw 1.65 to 2.57 ns before repair, so the balance will have to be
-measured again on routed parasitics.
+group is 0.12 ns early (``balance_clock_groups`` in ``clock_tree.tcl``). On
+the placement with the channels kept for the wrappers, 91 buffers (78 in the
+first round, 13 in the second) brought the group means to 1.48 to 1.60 ns
+after timing repair, with the SRAM clock pins at 0.76 to 0.78 ns.
+
+The tree is balanced on a Metal5 estimate, while the routed leaf nets run on
+the lower layers and around the SRAMs. The global-route stage therefore
+measures the groups again on the global routes (see `Routing`_).
 
 Every register clock pin must have a slew of at most 0.2 ns at the slow corner,
 which leaves room below the 150 ps typical limit of sign-off. The script
@@ -493,35 +512,50 @@ could delay functional paths unseen.
    * - Figure
      - Slow
      - Fast
+   * - Worst setup slack before repair
+     - -1.770 ns (146 endpoints)
+     -
    * - Worst setup slack
-     - -0.004 ns (one endpoint)
+     - met (+0.003 ns at the end of repair)
      - met
    * - Worst hold slack
-     - 0.103 ns
-     - 0.050 ns
+     - 0.079 ns
+     - 0.049 ns
    * - Cells, utilization
-     - 81,900, 0.597
+     - 82,082, 0.603
      -
    * - Hold buffers
-     - 679
+     - 869
      -
    * - Run time
-     - 265 s
+     - 172 s
      -
+
+Setup repair on that tree needed only 48 resized gates and 26 buffers. The
+paths that failed before it ran from the sample counter to the write data
+registers in the channels through buffers that placement had left at
+``sg13g2_buf_1``.
 
 Routing
 -------
 
 ``global_route.tcl`` routes signals on Metal2 to Metal5, and the clock nets
 above the leaf level on Metal4 and Metal5 (see `Clock rule`_). It reserves
-40% of Metal2, 30% of Metal3 and 15% of Metal4 and Metal5 for the detailed
-router. The tracks lie on the cell grid (0.48 um across, 0.42 um up), as the
-floorplan stage laid them. The stage writes ``reports/congestion.rpt``. If any
-overflow is left, it saves ``6_1_global_route_congested.odb`` for inspection,
-reports timing and stops with an error, so that detailed routing never starts
-on an overflowed design. Otherwise it repairs slew, capacitance and timing on
-the global-route parasitics (``repair_design``, then ``repair_timing`` as
-after the tree) and routes the changed nets again incrementally. It then
+40% of Metal2, 20% of Metal3, 15% of Metal4 and 5% of Metal5 for the
+detailed router. About 270 nets leave each SRAM channel at its west mouth on
+Metal3 and Metal5, and with 30% of Metal3 and 15% of Metal5 reserved the
+mouths overflowed (see the table below). The tracks lie on the cell grid
+(0.48 um across, 0.42 um up), as the floorplan stage laid them. The stage
+writes ``reports/congestion.rpt``, and deletes an old one first, because the
+router writes none when nothing overflows. If any overflow is left, it saves
+``6_1_global_route_congested.odb`` for inspection, reports timing and stops
+with an error, so that detailed routing never starts on an overflowed
+design. Otherwise it measures the clock groups on the global routes
+(``reports/clock_latency_routed.txt``). It then repairs slew, capacitance
+and timing on the global-route parasitics (``repair_design``, then
+``repair_timing`` as after the tree) and routes the changed nets again
+incrementally. The log prints the worst setup and hold slack of both corners
+after each of these steps (``global route: after ...``). It then
 repairs antennas with ``sg13g2_antennanp`` diodes and jumpers (five passes,
 30% ratio margin), fills the rows with ``sg13g2_fill_*`` cells and no decap
 cells, and reports timing on the global routes.
@@ -532,48 +566,95 @@ report adds the router's markers (``reports/route_drc.rpt``), the antenna
 count and the signal wire length, with timing on parasitics extracted with
 the kit's maximum rules.
 
-On the current placement the design does not pass global routing. After two
-congestion passes 11,712 overflow units are left (Metal2 3,585, Metal3 2,387,
-Metal4 4,818, Metal5 922), all inside the SRAM column below the top of the
-stack, and nearly all on vertical edges over an SRAM, whose capacity is zero.
-Between 183 and 326 nets have pins both north and south of an SRAM within the
-column's width, because global placement fills the channels with loop logic
-and with the repair buffers of nets that span the column, and such a net can
-only pass an SRAM around its ends. The column below the stack holds about
-3,400 cells of the SRAM wrappers, but also 3,368 other gates, 619 loop
-registers and 1,380 repair buffers. Detailed routing has therefore not been
-run. In a trial placement with soft blockages over the four channels (not part
-of the flow), the overflow after two passes fell to 1,398, left around
-``u_sram_cov``, whose data reaches the estimator north of the stack only
-around the ends of the SRAM, and the full stage routed with no overflow in
-397 s. Timing on its global routes was far from met, though.
+Global routing first failed with 11,712 overflow units, nearly all on
+vertical edges over an SRAM, whose capacity is zero. The placer had filled
+the channels with loop logic and with the repair buffers of nets that span
+the column (3,368 other gates, 619 loop registers and 1,380 repair buffers
+beside the wrapper cells), so that 183 to 326 nets had pins both north and
+south of an SRAM within the column's width. Soft blockages over the whole
+channels routed with no overflow, but pushed the wrapper registers out of
+their channels. Setup on the global routes then fell to -3.19 ns, with one
+detour net of 0.58 pF, and the read capture registers of ``u_sram_ref0`` saw
+3.05 ns of clock latency against 1.66 ns at the loop registers they feed.
 
-.. list-table:: Global routing of the trial placement
+With the wrapper cells fixed in their channels during placement (see
+`Placement and scan`_), the column below the stack holds 3,740 wrapper cells,
+276 repair buffers and 11 other cells after placement. Nets with pins on both
+sides of an SRAM within the column fell to at most 25, except at
+``u_sram_cov``, where 233 nets run from the top channel to the area north of
+the stack, which holds the estimator, and must pass the SRAM at its ends.
+
+.. list-table:: Global routing runs on the placement with fixed wrappers
    :header-rows: 1
 
    * - Figure
-     - Before repair
-     - After repair, antennas and fill
-   * - Worst setup slack, slow
-     - -3.19 ns
-     - -1.04 ns
-   * - Total setup slack, slow
-     - -265.3 ns
-     - -282.4 ns
-   * - Worst hold slack, slow and fast
-     - -0.13 and -0.36 ns
-     - -0.53 and -0.88 ns
+     - Metal3 0.3, Metal5 0.15
+     - Metal3 0.2, Metal5 0.05
+   * - Overflow units (Metal2, 3, 4, 5)
+     - 147 (11, 67, 5, 64)
+     - 0
+   * - Worst setup slack, slow, before repair
+     - -2.296 ns
+     - -2.475 ns
+   * - Worst hold slack, slow and fast, before repair
+     - 0.106 and -0.071 ns
+     - -0.359 and -0.558 ns
+   * - Run time of the router
+     - 1,456 s
+     - 206 s
 
-Before repair the worst path drove 0.58 pF through a detour around the SRAMs.
-After repair the worst paths are set by clock skew. At the slow corner the
-read capture registers of ``u_sram_ref0``, which the trial moved out of their
-channel, see 3.05 ns of clock latency against 1.66 ns at the loop registers
-they feed, and at the fast corner the reciprocal and loop registers on one
-path differ by 1.25 ns. The tree was balanced on a Metal5 estimate at
-placement, so routed clock nets that detour around the SRAMs are the likely
-cause, which has not been checked. The repair itself ended at -0.106 ns setup
-and -0.006 ns hold, before the antenna repair and the report. Detailed routing
-was not started.
+In the first run every overflow lay at the west mouths of the four channels
+(x 700 to 750 um) and at the east end of the ``u_sram_cov`` channel, on the
+horizontal layers, and the router had relaxed the clock rule on
+``clock_spine_column`` (GRT-0273) before it gave up. Its worst setup path
+drove 0.215 pF from one ``sg13g2_a21oi_1`` in PWM group 5 (2.2 ns), a net
+that design repair on the global routes would buffer, and launched from a
+register clocked 0.32 ns later than the one that captured it.
+
+With 20% of Metal3 and 5% of Metal5 reserved, the router finished with no
+overflow and without extra passes or relaxed clock rules. On its routes the
+clock groups spread from 1.51 to 1.75 ns at the slow corner, against 1.48 to
+1.60 ns on the placement estimate. The channel taps were among the earliest
+(1.52 to 1.59 ns), and the SRAM clock of the third channel
+(``clock_sram2``) arrived at 1.05 ns against 0.78 to 0.82 ns for the other
+three, which costs hold at those SRAM inputs. A rebalancing step on the
+routes (``balance_clock_groups`` with 11 delay cells put in by odb inside an
+incremental routing session) brought the groups to 1.61 to 1.75 ns and
+raised the worst slow-corner hold from -0.359 to -0.268 ns and setup from
+-2.475 to -2.381 ns. The ``repair_design`` that followed stopped with
+EST-0104 (inconsistent parasitics state) in two runs, though, with and
+without a fresh ``estimate_parasitics -global_routing`` in front of it, so
+the step was taken out again and the stage only reports the groups.
+
+The full stage then ran in 517 s. Design repair on the global routes took
+the worst slow-corner setup from -2.475 to -1.186 ns, timing repair to
+-0.026 ns (77 buffers, 175 resized gates, 13 hold buffers), and antenna
+repair (181, 11 and 2 jumpers, 158, 19 and 3 diodes) left it at -0.065 ns.
+
+.. list-table:: Global-route stage with fixed wrappers, after repair, antennas and fill
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - Worst setup slack, total
+     - -0.065 ns, -0.367 ns
+     - met
+   * - Worst hold slack, total
+     - 0.103 ns, 0
+     - -0.018 ns, -0.018 ns
+   * - Overflow
+     - 0
+     -
+   * - Cells, fill and diodes, utilization
+     - 82,831, 118,977, 0.608
+     -
+
+The worst setup path runs from ``u_loop.valid[13]`` to the write data
+register ``u_sram_regr.wdata_q[33]`` in its channel, and the one failing hold
+check at the fast corner from ``u_sram_cov.rdata[63]`` to a limit register of
+PWM group 5. Detailed routing has not been run on this result.
+
 
 Final layout
 ------------

@@ -91,6 +91,45 @@ proc median_y {iterms} {
     return [lindex $ys [expr {[llength $ys] / 2}]]
 }
 
+# Delay the early taps and gate buffers towards the latest group, one delay cell for each step it lies early.
+# A tap is delayed at its input, a gated group ahead of its clock gate.
+proc balance_clock_groups {label} {
+    upvar #0 block block groups groups clock_delay_cell cell clock_delay_step step
+    set means [dict create]
+    dict for {tap values} $groups {
+        if {[string match clock_tap_* $tap] || [string match clock_gate_buffer* $tap]} {
+            dict set means $tap [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        }
+    }
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+    set rule [$block findNonDefaultRule clock_trunk]
+    set added 0
+    dict for {tap mean} $means {
+        set count [expr {int(($target - $mean) / $step)}]
+        if {$count < 1} continue
+        set input [[$block findInst $tap] findITerm A]
+        if {[string match clock_gate_buffer* $tap]} {
+            set input [[[[$input getNet] getFirstOutput] getInst] findITerm CLK]
+        }
+        lassign [pin_xy $input] x y
+        for {set index 0} {$index < $count} {incr index} {
+            set name ${tap}_delay${label}_$index
+            set delay [clock_buffer $name $cell $x $y]
+            set source [$input getNet]
+            $input disconnect
+            [$delay findITerm A] connect $source
+            set net [clock_net $name $delay]
+            $input connect $net
+            if {$rule ne "NULL"} {
+                $net setNonDefaultRule $rule
+            }
+        }
+        incr added $count
+    }
+    puts "clock: $label, latest group [format %.3f $target] ns, $added delay buffers added"
+    return $added
+}
+
 # Find the SRAM column, its channels and the bands
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]

@@ -44,39 +44,11 @@ for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
 }
 
-# Delay the early taps towards the latest group of registers, so that the skew across the die is spent in a few
-# buffers at the taps rather than in hold buffers on every path that crosses between bands.
-# A tap is delayed at its input, a gated group ahead of its clock gate.
+# Delay the early groups towards the latest, so that the skew across the die is spent in a few buffers at the
+# taps rather than in hold buffers on every path that crosses between bands
 for {set round 0} {$round < 3} {incr round} {
     source flow/lib/clock_latency.tcl
-    set means [dict create]
-    dict for {tap values} $groups {
-        if {[string match clock_tap_* $tap] || [string match clock_gate_buffer* $tap]} {
-            dict set means $tap [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-        }
-    }
-    set target [tcl::mathfunc::max {*}[dict values $means]]
-    set added 0
-    dict for {tap mean} $means {
-        set count [expr {int(($target - $mean) / $clock_delay_step)}]
-        if {$count < 1} continue
-        set input [[$block findInst $tap] findITerm A]
-        if {[string match clock_gate_buffer* $tap]} {
-            set input [[[$input getNet] getFirstOutput] getInst]
-            set input [$input findITerm CLK]
-        }
-        lassign [pin_xy $input] x y
-        for {set index 0} {$index < $count} {incr index} {
-            set delay [clock_buffer ${tap}_delay$round$index $clock_delay_cell $x $y]
-            set source [$input getNet]
-            $input disconnect
-            [$delay findITerm A] connect $source
-            $input connect [clock_net ${tap}_delay$round$index $delay]
-        }
-        incr added $count
-    }
-    puts "clock: round $round, latest tap [format %.3f $target] ns, $added delay buffers added"
-    if {!$added} break
+    if {![balance_clock_groups tree$round]} break
     estimate_parasitics -placement
 }
 

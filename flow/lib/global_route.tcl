@@ -12,13 +12,16 @@ set_propagated_clock [all_clocks]
 # The global router applies the clock range only to clock nets that drive no register or SRAM.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
-# Reserve routing resources per layer, most on the crowded lower layers
+# Reserve routing resources per layer, most on the crowded lower layers.
+# Metal3 and Metal5 keep less, because about 270 nets leave each SRAM channel on them at its west mouth, where
+# the reserve of 0.3 and 0.15 left about 35 overflow units per channel.
 set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.05
 
-# Route globally and count what overflows
+# Route globally and count what overflows. The router writes no report without overflow, so an old one goes first.
+file delete -force $build_dir/reports/congestion.rpt
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/congestion.rpt -allow_congestion -verbose
 progress "global route"
 set overflow 0
@@ -37,16 +40,35 @@ if {$overflow} {
     error "global route: $overflow congestion markers, see $build_dir/reports/congestion.rpt"
 }
 
-# Repair slew, capacitance and timing on the global routes, in the functional state as after the tree, and
-# route the changed nets again
+# Print the worst slack of both corners on the global routes
+proc report_slack {step} {
+    estimate_parasitics -global_routing
+    set figures {}
+    foreach corner {slow fast} {
+        lappend figures [format "%s setup %.3f hold %.3f" $corner [sta::worst_slack -scene $corner -max] \
+            [sta::worst_slack -scene $corner -min]]
+    }
+    puts "global route: after $step, [join $figures {, }]"
+}
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+report_slack "global routing"
+
+# Measure the clock groups on the global routes, since the tree was balanced on a Metal5 estimate.
+# Delay cells put in front of the early groups here, by odb in an incremental routing session, stopped the
+# repair below with EST-0104, so the groups are only reported.
+source flow/lib/clock_latency.tcl
+file rename -force $build_dir/reports/clock_latency.txt $build_dir/reports/clock_latency_routed.txt
+
+# Repair slew, capacitance and timing on the global routes, in the functional state as after the tree, and
+# route the changed nets again
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 detailed_placement
 global_route -end_incremental
 progress "design repair on the global routes"
+report_slack "design repair"
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
@@ -54,10 +76,12 @@ repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
 progress "timing repair on the global routes"
+report_slack "timing repair"
 
 # Protect long nets with diodes, then fill the rows without decap cells
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 progress "antenna repair"
+report_slack "antenna repair"
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose

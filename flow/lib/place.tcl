@@ -6,9 +6,54 @@ source flow/lib/constraints.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Find each SRAM channel and the wrapper cells of its pair
+set channels {}
+foreach pair $sram_pairs {
+    lassign $pair upper lower
+    lassign [lmap wrapper $pair {[sta::sta_to_db_inst [get_cells -filter "ref_name == $sram_master" $wrapper.*]] getBBox}] \
+        upper_box lower_box
+    set members {}
+    foreach inst [$block getInsts] {
+        if {[regexp "^($upper|$lower)\\." [$inst getName]] && ![[$inst getMaster] isBlock]} {
+            lappend members $inst
+        }
+    }
+    lappend channels [list [$upper_box xMin] [$lower_box yMax] [$upper_box xMax] [$upper_box yMin] $members]
+}
+
+# Place once by wirelength, only to find where the wrapper cells go
+global_placement -density $place_density
+progress "wrapper placement"
+
+# Fix the wrapper cells inside their channel and keep every other cell out of the channels.
+# Other logic left in a channel routes north and south across the SRAMs, where no vertical layer is free.
+# Exclusive regions made the global placer diverge (GPL-0307), so soft blockages are used instead.
+set halo_y [expr {round($sram_halo_y * $dbu)}]
+set blockages {}
+foreach channel $channels {
+    lassign $channel x0 y0 x1 y1 members
+    foreach inst $members {
+        set master [$inst getMaster]
+        lassign [$inst getLocation] x y
+        set x [expr {min(max($x, $x0), $x1 - [$master getWidth])}]
+        set y [expr {min(max($y, $y0 + $halo_y), $y1 - $halo_y - [$master getHeight])}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+    }
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    $blockage setSoft
+    lappend blockages $blockage
+    puts "place: [llength $members] wrapper cells fixed in the channel at y [expr {$y0 / double($dbu)}]"
+}
+
 # Place globally, driven by timing
 global_placement -timing_driven -density $place_density
 progress "global placement"
+
+# Remove the channel blockages, so that later clock and repair buffers may stand in a channel
+foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+}
 
 # Give every tie load its own tie cell beside it
 repair_tie_fanout [join $tie_low /]

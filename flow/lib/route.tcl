@@ -7,8 +7,8 @@ set ::clock_tree_built 1
 source flow/lib/constraints.tcl
 set_propagated_clock [all_clocks]
 
-# Route on the global guides, Metal1 for pin access only
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+# Route on the global guides, on the layers that global routing used
+detailed_route -output_drc $build_dir/reports/route_drc.rpt \
     -save_guide_updates -verbose 1
 progress "detailed route"
 
@@ -18,7 +18,7 @@ set antennas [ant::antenna_violation_count]
 if {$antennas} {
     puts "route: $antennas nets break the antenna rule, repairing"
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-    detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+    detailed_route -output_drc $build_dir/reports/route_drc.rpt \
         -save_guide_updates -verbose 1
     check_antennas -report_file $build_dir/reports/antenna.rpt
     set antennas [ant::antenna_violation_count]
