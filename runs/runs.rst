@@ -72,4 +72,40 @@ stage did not produce the figure.
      - 0
      - not run
      - 83,749 / 60.7%
+   * - `place-4 <grt_03_channels_cleared.rst>`_
+     - 13a990e
+     - placement
+     - -1.561
+     - -41.06
+     - 
+     - 
+     - 
+     - 79,247 / 57.2%
+   * - `cts-2 <grt_03_channels_cleared.rst>`_
+     - 13a990e
+     - clock tree
+     - 0.000
+     - 0.000
+     - +0.079 slow, +0.049 fast
+     - 
+     - 
+     - 82,082 / 60.3%
+   * - `grt-3 <grt_03_channels_cleared.rst>`_
+     - 13a990e, Metal3 and Metal5 reserve 0.3 and 0.15
+     - global route, failed
+     - 
+     - 
+     - 
+     - 147
+     - 
+     - 
+   * - `grt-4 <grt_03_channels_cleared.rst>`_
+     - 13a990e
+     - global route
+     - -0.065
+     - -0.367
+     - +0.103 slow, -0.018 fast
+     - 0
+     - not run
+     - 82,831 / 60.8%
 

@@ -28,10 +28,11 @@ in the east.
 | Coverage, lines and branches | at least 90% | 99.4% and 98.3% | sign-off `coverage` (880b926) |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 | sign-off `mutants` (bench of cb718b6) |
 | Cells | locked ceiling 66,000 | 61,063 without ABC buffers | synthesis (156dac5) |
-| Setup slack at first placement, slow corner, derates, ideal clocks | at least -0.375 ns | +0.031 ns | place-3 (156dac5) |
-| Setup and hold after the clock tree, slow and fast corners | no negative slack | -0.004 ns setup, +0.103 / +0.050 ns hold | cts-1 |
-| Global-route overflow | none | 11,712 | grt-1, failed |
-| Utilization, cells after scan plus SRAMs over the core | 52% | 52.0% at the floorplan, 59.7% after the tree | floorplan of place-3, cts-1 |
+| Setup slack at first placement, slow corner, derates, ideal clocks | at least -0.375 ns | +0.031 ns; -1.561 ns once the SRAM channels are kept clear | place-3 (156dac5); place-4 (13a990e) |
+| Setup and hold after the clock tree, slow and fast corners | no negative slack | 0.000 ns setup, +0.079 / +0.049 ns hold | cts-2 (13a990e) |
+| Global-route overflow | none | 0 (11,712 before the channels were kept clear) | grt-4 (13a990e); grt-1 |
+| Setup and hold after global routing | no negative slack | -0.065 ns setup slow, +0.103 / -0.018 ns hold | grt-4 (13a990e) |
+| Utilization, cells after scan plus SRAMs over the core | 52% | 52.0% at the floorplan, 60.8% after global-route repair | floorplan of place-3, grt-4 |
 | No unknown control output after reset (Icarus, four-state) | none | none | own `four_state` on the place-3 netlist |
 | Scan shift through all eight chains | every bit arrives | 65 of 65 bits on each chain | own `scan_shift` on the place-3 netlist |
 | Bench on netlists, from random and all-ones starts | all pass | all pass on the synthesized and the placed netlist | sign-off `gatesim` on place-3 (156dac5) |
@@ -43,12 +44,12 @@ flat level, so its own timing is its flat timing.
 ## Status
 
 The block is **not signed off**. RTL, model, bench, constraints and the flow
-through placement are complete, and CI holds them. The clock tree meets
-timing, but global routing overflows over the SRAM column because placement
-fills the SRAM channels with logic whose nets cross the SRAMs (run grt-1);
-routing, the GDS, the whole `signoff run` and the hand-off views are open.
-Every open item is listed in `signoff/pending` with its figure. RTL freeze has
-not been declared, so the outline still follows the synthesized netlist.
+through placement are complete, and CI holds them. Placement keeps the SRAM
+channels clear of other logic, and global routing passes with no overflow and
+timing within 0.07 ns (run grt-4); detailed routing, the GDS, the whole
+`signoff run`, the own layout checks and the hand-off views are open. Every
+open item is listed in `signoff/pending` with its figure. RTL freeze has not
+been declared, so the outline still follows the synthesized netlist.
 
 ## Running
 
