@@ -93,22 +93,25 @@ Bench runs are named by their plusargs.
      - high
      - 75 um channels, the stack from the south edge, the estimator north of
        it, a 440 um control band and a 260 um PWM band.
-     - Placement density and global-route overflow per band, recorded in
-       runs/.
+     - Runs grt-1 to grt-4: the channels filled with logic overflowed 11,712
+       edges until placement kept them clear (0 in grt-4).
    * - R10
      - About 6,000 flops at 63.5 um2 as scan flops put the planned core at
        56% utilization, not 52%.
      - medium
      - Outline derived from the synthesized netlist before RTL freeze.
-     - Utilization on the placed database, recorded in runs/.
+     - The floorplan is sized from the synthesized netlist at 52% (61,063
+       cells, 9,470 flops, run place-3); the final utilization is measured by
+       the own floorplan script, not yet on a routed database.
    * - R11
      - A register clock pin must be within 150 ps at the typical corner,
        about 0.23 ns slow, while the tree was planned to the grade's 0.4 ns.
      - medium
      - Nets that carry clock pins built to 0.2 ns at the slow corner; a
        buffer beside each clock gate.
-     - Clock slew script at every corner and mode, and sign-off's clocks
-       check (after routing).
+     - Worst register clock-pin slew 0.13 ns at the slow corner on estimated
+       wires (run cts-1); the clock slew script and sign-off's clocks check
+       wait for the routed database.
    * - C1
      - With a 48 V bus, a 20 V limit and a 40 V PI demand the limit cuts
        the demand, the duty clamp stays inactive, and an integrator driven
