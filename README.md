@@ -13,7 +13,8 @@ continuous-duty grade, as one flat level with eight 64x64 SRAMs.
 
 ![Placed layout](runs/layout.png)
 
-The picture shows the placed layout of run place-3 (commit 156dac5), drawn with every layer: the
+The picture shows the placed layout of run place-3 (commit 156dac5), drawn
+with every layer: the
 control band in the west, the column of eight SRAMs in four face-to-face
 pairs from the south edge with the estimator north of it, and the PWM band
 in the east.
@@ -38,7 +39,7 @@ in the east.
 | Bench on netlists, from random and all-ones starts | all pass | all pass on the synthesized and the placed netlist | sign-off `gatesim` on place-3 (156dac5) |
 | Setup and hold after routing, DRC, LVS, antennas, IR drop | clean, IR within 2% | not measured | no routed database yet |
 
-Figures from runs place-1 to grt-2 are recorded in runs/. The design is one
+Figures from runs place-1 to grt-4 are recorded in runs/. The design is one
 flat level, so its own timing is its flat timing.
 
 ## Status
