@@ -175,7 +175,7 @@ allowed one and nothing else:
    * - Estimator pass cut by an overrun
      - the coils that would update become unknown; the run that makes an
        overrun keeps the PWM off, because the next sweep may read the old or
-       the new estimate of every coil issued before beat 0
+       the new estimate of every coil dispatched before beat 0
    * - An APB write in flight when ``rst_apb_n`` asserts
      - the old word or the new word, whole
    * - An access in flight when ``rst_core_n`` asserts
@@ -442,7 +442,7 @@ Not covered
 * The bench runs the design with its default ``ESTIMATOR_MULTIPLIERS`` of 1,
   since a bench may not override the design's parameters. The setting of 2
   was compared with ``est_coil`` in a unit bench of the estimator (2,977
-  coils issued, every written word equal to the model's), which is not part
+  coils dispatched, every written word equal to the model's), which is not part
   of the repository.
 * Scan (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) is held at
   zero and never checked.
@@ -452,13 +452,13 @@ Not covered
   it truncates the sweep there.
 * ``CTRL.INIT`` while a reference set is filling or a sweep is pending is not
   tested.
-* Which coils an overrun pass had issued is not checked; only the flag is.
+* Which coils an overrun pass had dispatched is not checked; only the flag is.
 * ``PWM_PEAK``, ``GROUP_OFFSET`` and ``W_TICK`` are changed only with the PWM
   off, and the interval weights are not compared after a ``W_TICK`` change.
 * The write-holding register is not tested across windows or across an APB
   reset.
 * The per-cycle estimator schedule is internal. ``EST_COIL_CYCLES`` is
-  checked against 24, the issue interval with one multiplier.
+  checked against 24, the dispatch interval with one multiplier.
 * The estimates are compared with the model, not judged against the plant:
   the runs print the rms error against the plant's R and L for information.
 * ``apb_prdata`` is compared only in the cycle in which ``apb_pready``

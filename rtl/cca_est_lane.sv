@@ -15,7 +15,7 @@ module cca_est_lane (
   output logic [63:0] cov_wdata
 );
 
-  // Steps of the 24-cycle interval. A coil issued in cycle 0 is at step s in
+  // Steps of the 24-cycle interval. A coil dispatched in cycle 0 is at step s in
   // cycles s, s + 24 and s + 48, and the schedule uses all three.
   localparam logic [4:0] STEP_CONFIG = 5'd0;
   localparam logic [4:0] STEP_CAPTURE = 5'd3;
@@ -47,7 +47,7 @@ module cca_est_lane (
     return value[23:0];
   endfunction
 
-  // sample the configuration at issue
+  // sample the configuration at dispatch
   logic [23:0]       lambda_reg;
   logic [15:0]       exc_reg;
   logic [16:0]       exc_negative_reg;

@@ -41,7 +41,7 @@ module cca_estimator
   localparam logic [4:0] STEP_WRITE_REQUEST = 5'd7;
   localparam logic [5:0] FLIGHT_CYCLES = 6'd57;
 
-  // Slot counter. Lane l issues when the counter passes 12 l, which must be a
+  // Slot counter. Lane l dispatches when the counter passes 12 l, which must be a
   // phase-1 cycle, so the counter waits one cycle there if the phase is wrong.
   logic [4:0] slot_count;
   logic       slot_next;
@@ -86,7 +86,7 @@ module cca_estimator
   logic        pass_active;
   logic [5:0]  next_coil;
   logic        pass_start;
-  logic        issue;
+  logic        dispatch;
   logic        last_coil;
   logic [15:0] gap;
   logic [15:0] max_gap;
@@ -96,7 +96,7 @@ module cca_estimator
 
   assign pass_start = !pass_active && regr_written && (regr_coil == 6'd0) && cfg.est_en
       && !init_busy && !sweep_start;
-  assign issue = decide && pass_active && written_valid && (written_coil >= next_coil)
+  assign dispatch = decide && pass_active && written_valid && (written_coil >= next_coil)
       && !sweep_start && !init_busy;
   assign last_coil = (next_coil == 6'd63);
   assign gap_with_current = (gap > max_gap) ? gap : max_gap;
@@ -116,7 +116,7 @@ module cca_estimator
       end else if (pass_start) begin
         pass_active <= 1'b1;
         next_coil <= 6'd0;
-      end else if (issue) begin
+      end else if (dispatch) begin
         next_coil <= next_coil + 6'd1;
         if (last_coil) begin
           pass_active <= 1'b0;
@@ -125,34 +125,34 @@ module cca_estimator
     end
   end
 
-  // measure the issue intervals of the pass
+  // measure the dispatch intervals of the pass
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gap <= 16'd0;
       max_gap <= 16'd0;
       pending_cycles <= 16'd0;
     end else begin
-      if (issue) begin
+      if (dispatch) begin
         gap <= 16'd1;
       end else if (gap != 16'hFFFF) begin
         gap <= gap + 16'd1;
       end
-      if (issue) begin
+      if (dispatch) begin
         max_gap <= (next_coil == 6'd0) ? 16'd0 : gap_with_current;
       end
-      if (issue && last_coil) begin
+      if (dispatch && last_coil) begin
         pending_cycles <= gap_with_current;
       end
     end
   end
 
-  // count down to the write of the last issued coil
+  // count down to the write of the last dispatched coil
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flight <= 6'd0;
     end else if (init_busy) begin
       flight <= 6'd0;
-    end else if (issue) begin
+    end else if (dispatch) begin
       flight <= FLIGHT_CYCLES;
     end else if (flight != 6'd0) begin
       flight <= flight - 6'd1;
@@ -171,7 +171,7 @@ module cca_estimator
     .gated_clk(lane_clk)
   );
 
-  // run the lanes and keep their issue history
+  // run the lanes and keep their dispatch history
   logic [LANES-1:0][4:0]  lane_step;
   logic [LANES-1:0]       lane_update;
   logic [LANES-1:0][63:0] lane_param_wdata;
@@ -195,7 +195,7 @@ module cca_estimator
 
     assign lane_decide = decide && (slot_lane == 1'(lane));
 
-    // shift the history at every slot of the lane, issued or not
+    // shift the history at every slot of the lane, dispatched or not
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         live <= '0;
@@ -205,8 +205,8 @@ module cca_estimator
       end else if (init_busy) begin
         live <= '0;
       end else if (lane_decide) begin
-        live <= {live[SLOTS-2:0], issue};
-        last <= {last[SLOTS-2:0], issue && last_coil};
+        live <= {live[SLOTS-2:0], dispatch};
+        last <= {last[SLOTS-2:0], dispatch && last_coil};
         update <= {update[SLOTS-2:0], 1'b0};
         coil <= {coil[SLOTS-2:0], next_coil};
       end else if (lane_step[lane] == STEP_UPDATE) begin
@@ -263,9 +263,9 @@ module cca_estimator
       access_coil <= 6'd0;
       write_lane <= 1'b0;
     end else begin
-      access_read <= issue;
+      access_read <= dispatch;
       access_write <= write_next && !init_busy;
-      if (issue) begin
+      if (dispatch) begin
         access_coil <= next_coil;
       end else if (write_next) begin
         access_coil <= write_next_coil;

@@ -7,7 +7,7 @@ module cca_loop
   input  logic                     rst_n,
   input  logic                     phase,
 
-  // Slot issue, in the cycle of the phase-0 read
+  // Slot dispatch, in the cycle of the phase-0 read
   input  logic                     slot_valid,
   input  logic [5:0]               slot_coil,
   input  logic [15:0]              slot_current,
@@ -64,12 +64,13 @@ module cca_loop
   logic [4:0]  duty_shift;
   logic signed [17:0] vdt_negative;
 
-  // Issue stages
+  // Dispatch stages
   logic [15:0] current [1:3];
   logic        arrived [1:3];
 
   // Coupling window, d(k-8) .. d(k+7) while coil k is in stages 3 and 4
-  logic signed [15:0] window [0:15];
+  // A packed vector of 16 words, so that synthesis keeps it as registers named like the RTL's
+  logic [15:0][15:0] window;
 
   // Capture fields (stage 3, and the second reference read in stage 4)
   logic [31:0]        reference_rdata;
@@ -339,17 +340,17 @@ module cca_loop
     end
     if (odd_select[2]) begin
       m2_a = 17'(m_north_c3);
-      m2_b = window[0];
+      m2_b = $signed(window[0]);
     end else begin
       m2_a = 17'(m_south_c4);
       m2_b = south_change;
     end
     if (odd_select[3]) begin
       m3_a = 17'(m_east_c3);
-      m3_b = (coil[3][2:0] != 3'd7) ? window[9] : 16'sd0;
+      m3_b = (coil[3][2:0] != 3'd7) ? $signed(window[9]) : 16'sd0;
     end else begin
       m3_a = 17'(m_west_c4);
-      m3_b = (coil[4][2:0] != 3'd0) ? window[7] : 16'sd0;
+      m3_b = (coil[4][2:0] != 3'd0) ? $signed(window[7]) : 16'sd0;
     end
     if (odd_select[4]) begin
       m4_a = 18'(duty_c11);
@@ -370,8 +371,8 @@ module cca_loop
   always_ff @(posedge clk) begin
     if (sweep_begin) begin
       for (int i = 0; i < 8; i++) begin
-        window[i] <= 16'sd0;
-        window[i+8] <= fresh ? standby[i] : 16'sd0;
+        window[i] <= 16'd0;
+        window[i+8] <= fresh ? standby[i] : 16'd0;
       end
     end else if (valid[4]) begin
       for (int i = 0; i < 15; i++) begin

@@ -32,7 +32,7 @@ module cca_sequencer
   input  logic [63:0]           current_word,
   output logic                  current_pop,
 
-  // Slot issue to the loop
+  // Slot dispatch to the loop
   output logic                  slot_valid,
   output logic [5:0]            slot_coil,
   output logic [15:0]           slot_current,
@@ -92,7 +92,7 @@ module cca_sequencer
   logic [5:0]  init_addr;
   logic        first_sweep;
   logic        sweep_held;
-  logic        issuing;
+  logic        dispatching;
   logic [5:0]  coil;
   logic        second_read;
   logic [5:0]  second_addr;
@@ -156,7 +156,7 @@ module cca_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_held <= 1'b0;
-      issuing <= 1'b0;
+      dispatching <= 1'b0;
       coil <= '0;
       second_read <= 1'b0;
       second_addr <= '0;
@@ -170,7 +170,7 @@ module cca_sequencer
       end
       if (sweep_begin) begin
         sweep_held <= 1'b1;
-        issuing <= 1'b1;
+        dispatching <= 1'b1;
         coil <= '0;
       end else begin
         if (last_row) begin
@@ -178,7 +178,7 @@ module cca_sequencer
         end
         if (slot_valid) begin
           coil <= coil + 6'd1;
-          issuing <= (coil != 6'd63);
+          dispatching <= (coil != 6'd63);
         end
       end
       second_read <= slot_valid & (coil < 6'd56);
@@ -196,7 +196,7 @@ module cca_sequencer
   end
 
   // Start a slot on phase 0 once the coil's current is in or will not come
-  assign slot_valid = issuing & ~phase & (current_valid | sweep_truncated);
+  assign slot_valid = dispatching & ~phase & (current_valid | sweep_truncated);
   assign slot_coil = coil;
   assign slot_current = current_word[16*coil[1:0] +: 16];
   assign slot_arrived = current_valid;
