@@ -5,6 +5,8 @@ set design akita_cca
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}]
 set grade_dir build/flow/grade
 set thread_count 4
+# Detailed routing is most of the run: it gets twice the threads, pinned so that runs repeat
+set route_thread_count 8
 
 # Kit
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -42,6 +44,9 @@ set sync_first_stage {*sync_stage1*}
 set target_utilization 0.52
 set utilization_tolerance 0.03
 set die_aspect 1.4
+# Outline fixed at RTL freeze, sized for 52% on the frozen netlist after scan insertion
+set die_width 2042.88
+set die_height 1459.08
 set core_margin 15.12
 set control_share [expr {440.0 / (440.0 + 260.0)}]
 set corridor_width 100.0

@@ -17,7 +17,7 @@ if {[llength $plain_flops]} {
 }
 report_cell_usage
 
-# Size the core for the target utilization
+# Measure the scan-inserted netlist on the fixed outline
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -29,24 +29,31 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set margin_x [expr {round($core_margin / $site_width) * $site_width}]
 set margin_y [expr {round($core_margin / $row_height) * $row_height}]
-set offset [expr {2.0 * ($die_aspect * $margin_y - $margin_x)}]
-set height [expr {(-$offset + sqrt($offset ** 2 + 4.0 * $die_aspect * $core_area)) / (2.0 * $die_aspect)}]
-set core_height [expr {round($height / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set die_width [expr {round($die_aspect * $die_height / $site_width) * $site_width}]
 set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+
+# Size the outline that the target would give, for comparison with the fixed one
+set sized_core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set offset [expr {2.0 * ($die_aspect * $margin_y - $margin_x)}]
+set sized_height [expr {(-$offset + sqrt($offset ** 2 + 4.0 * $die_aspect * $sized_core_area)) / (2.0 * $die_aspect)}]
+set sized_die_height [expr {round($sized_height / $row_height) * $row_height + 2 * $margin_y}]
+set sized_die_width [expr {round($die_aspect * $sized_die_height / $site_width) * $site_width}]
 set file [open $build_dir/reports/floorplan_size.txt w]
 foreach {label value} [list cell_area_um2 $cell_area macro_area_um2 $macro_area target_utilization $target_utilization \
-        core_area_um2 $core_area core_width_um $core_width core_height_um $core_height die_width_um $die_width \
-        die_height_um $die_height die_aspect [expr {$die_width / $die_height}] \
-        utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]] {
+        core_width_um $core_width core_height_um $core_height die_width_um $die_width die_height_um $die_height \
+        die_aspect [expr {$die_width / $die_height}] utilization $utilization \
+        sized_die_width_um $sized_die_width sized_die_height_um $sized_die_height] {
     puts $file [format "%-20s %.4f" $label $value]
     puts [format "floorplan: %-20s %.4f" $label $value]
 }
 close $file
+if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+    error [format "floorplan: utilization %.4f on the fixed outline, outside %.2f +/- %.2f" \
+        $utilization $target_utilization $utilization_tolerance]
+}
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
 
