@@ -3,6 +3,7 @@ source flow/akita_cca/setup.tcl
 set stage route
 set stage_input $build_dir/6_1_global_route.odb
 source flow/lib/open_corners.tcl
+set_thread_count $route_thread_count
 set ::clock_tree_built 1
 source flow/lib/constraints.tcl
 set_propagated_clock [all_clocks]
