@@ -20,7 +20,7 @@ KIT_VIEWS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef
 SESSION := flow/lib/open.tcl flow/akita_cca/setup.tcl $(GRADE_DIR)/grade.tcl
 CONSTRAINTS := flow/lib/constraints.tcl flow/lib/parasitics.tcl constraints/akita_cca_func.sdc constraints/akita_cca_shift.sdc
 
-.PHONY: all grade synth floorplan pdn place cts global-route route final ci-flow check-floorplan clean-flow FORCE ci signoff
+.PHONY: all grade synth floorplan pdn place cts global-route route final handoff ci-flow check-floorplan clean-flow FORCE ci signoff
 .DELETE_ON_ERROR:
 
 all: check-floorplan
@@ -127,6 +127,17 @@ PYTHON_EXE ?= python3
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
 	$(PYTHON_EXE) flow/lib/stream_gds.py $(BUILD_DIR)/6_final.def $@ $(DESIGN_TOP)
 
+# Hand-off views, each corner in a session of its own
+handoff: $(BUILD_DIR)/handoff/akita_cca.lef
+
+$(STAMPS)/handoff.hash: $(BUILD_DIR)/6_final.gds flow/lib/handoff.tcl $(SESSION) $(CONSTRAINTS) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/handoff/akita_cca.lef: $(STAMPS)/handoff.hash
+	@for corner in typ fast slow; do \
+		HANDOFF_CORNER=$$corner $(OPENROAD) -log $(BUILD_DIR)/handoff_$$corner.log flow/lib/handoff.tcl || exit 1; \
+	done
+
 # Checks on the placed design
 $(STAMPS)/checks.hash: $(BUILD_DIR)/4_place.odb flow/lib/check_design.tcl flow/lib/scan_procs.tcl scripts/check_floorplan.tcl $(SESSION) \
 		$(CONSTRAINTS) FORCE
@@ -149,11 +160,11 @@ clean-flow:
 
 # Landing checks: bench checks on the RTL beside the flow through placement, then the early sign-off
 ci:
-	CI_FUNCTION_CHECKS=lock,design,bench,mutants bash scripts/ci.sh
+	CI_FUNCTION_CHECKS=lock,design,bench,coverage,mutants bash scripts/ci.sh
 
 # Whole sign-off: the command on the final layout, then the project's own checks.
 # The supply feed points are regenerated from the final grid and must equal the committed ones.
-signoff: $(BUILD_DIR)/6_final.gds
+signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/handoff/akita_cca.lef
 	DB=$(BUILD_DIR)/6_final.odb OUT=$(BUILD_DIR)/power_sources.toml $(OPENROAD) scripts/power_sources.tcl
 	@cmp -s $(BUILD_DIR)/power_sources.toml signoff/akita_cca_power.toml || \
 		{ echo "signoff: FAIL  signoff/akita_cca_power.toml differs from the final grid; copy $(BUILD_DIR)/power_sources.toml"; exit 1; }

@@ -16,7 +16,10 @@ source build/flow/grade/grade.tcl
 set_max_fanout 8 [current_design]
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Hand-off timing models leave the driver out, because the integrating level adds its own
+if {![info exists ::handoff_views]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # Port budgets from the mean clock arrival
