@@ -12,39 +12,70 @@ foreach arg $::env(OWN_ARGS) {
   lassign [split $arg =] key value
   dict lappend options $key $value
 }
-foreach key {db sdc corner parasitics utilization tolerance} {
+foreach key {db scan_db sdc corner parasitics utilization tolerance} {
   if {![dict exists $options $key]} {
-    puts "floorplan_figures: usage: floorplan_figures.tcl db=FINAL.odb sdc=MODE.sdc utilization=0.52 tolerance=0.03"
+    puts "floorplan_figures: usage: floorplan_figures.tcl db=FINAL.odb scan_db=FLOORPLAN.odb sdc=MODE.sdc utilization=0.52 tolerance=0.03"
     puts "floorplan_figures:        corner=NAME:CELLS.lib,MACRO.lib parasitics=NAME:ROUTED.spef|RCX.rules (one pair per corner)"
     puts "floorplan_figures: FAIL, no $key given"
     exit 1
   }
 }
-read_db [dict get $options db]
-set block [ord::get_db_block]
-set failures {}
+# Sum the cell and macro area of a database over its core
+proc area_figures {block} {
+  set cell_area 0
+  set macro_area 0
+  set excluded_area 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[$master getType] in $::excluded_types} {
+      set excluded_area [expr {$excluded_area + $area}]
+    } elseif {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set um2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+  return [dict create cells [expr {$cell_area / $um2}] macros [expr {$macro_area / $um2}] \
+    excluded [expr {$excluded_area / $um2}] core [expr {double([$core dx]) * [$core dy] / $um2}] \
+    core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
+}
 
-# Sum the cell and macro area
-set cell_area 0
-set macro_area 0
-set excluded_area 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight]}]
-  if {[$master getType] in $excluded_types} {
-    set excluded_area [expr {$excluded_area + $area}]
-  } elseif {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
+# Measure the scan-inserted netlist, before the tree and repair buffers, on its core
+# The specification sizes the outline on standard cells after scan insertion plus macros.
+set scan_database [odb::dbDatabase_create]
+odb::read_db $scan_database [dict get $options scan_db]
+set scan_block [[$scan_database getChip] getBlock]
+set scan [area_figures $scan_block]
+set scan_flops 0
+set plain_flops 0
+foreach inst [$scan_block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match sg13g2_sdf* $name]} {
+    incr scan_flops
+  } elseif {[string match sg13g2_df* $name]} {
+    incr plain_flops
   }
 }
-set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy]}]
-set utilization [expr {($cell_area + $macro_area) / $core_area}]
-set um2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
-puts [format "floorplan_figures: cells %.0f um2, macros %.0f um2, fill, decap and tap %.0f um2 (excluded), core %.0f um2" \
-  [expr {$cell_area / $um2}] [expr {$macro_area / $um2}] [expr {$excluded_area / $um2}] [expr {$core_area / $um2}]]
+if {$scan_flops == 0 || $plain_flops > 0} {
+  lappend failures "the scan database holds $scan_flops scan flops and $plain_flops plain ones, so it is not the scan-inserted netlist"
+}
+
+# Measure the final layout on the same core
+read_db [dict get $options db]
+set block [ord::get_db_block]
+set final [area_figures $block]
+if {[dict get $scan core_box] ne [dict get $final core_box]} {
+  lappend failures "the scan database's core [dict get $scan core_box] differs from the final one [dict get $final core_box]"
+}
+set utilization [expr {([dict get $scan cells] + [dict get $scan macros]) / [dict get $scan core]}]
+set final_utilization [expr {([dict get $final cells] + [dict get $final macros]) / [dict get $final core]}]
+puts [format "floorplan_figures: scan-inserted netlist, cells %.0f um2 (%d scan flops), macros %.0f um2, core %.0f um2" \
+  [dict get $scan cells] $scan_flops [dict get $scan macros] [dict get $scan core]]
+puts [format "floorplan_figures: final layout, cells %.0f um2, macros %.0f um2, fill, decap and tap %.0f um2 (excluded), utilization %.4f (not judged)" \
+  [dict get $final cells] [dict get $final macros] [dict get $final excluded] $final_utilization]
 
 # Judge the utilization
 set target [dict get $options utilization]

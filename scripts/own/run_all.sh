@@ -55,7 +55,7 @@ check four_state scripts/own/four_state.py $final.v --top akita_cca \
     --model $sram/verilog/$macro.v --model $sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v --work build/own/four_state
 
 # Utilization, outline, skew and insertion delay
-check floorplan_figures scripts/own/floorplan_figures.tcl db=$final.odb sdc=constraints/akita_cca_func.sdc \
+check floorplan_figures scripts/own/floorplan_figures.tcl db=$final.odb scan_db=$build/2_floorplan.odb sdc=constraints/akita_cca_func.sdc \
     utilization=0.52 tolerance=0.03 \
     corner=slow_1p08V_125C:$grade/sg13g2_stdcell_slow_1p08V_125C.lib,$grade/${macro}_slow_1p08V_125C.lib \
     corner=typ_1p20V_25C:$grade/sg13g2_stdcell_typ_1p20V_25C.lib,$grade/${macro}_typ_1p20V_25C.lib \
