@@ -136,7 +136,10 @@ when:
 * the core domain is in reset, or has not finished the initialization that
   follows its reset.
 
-An access that ends with PSLVERR returns ``apb_prdata`` zero.
+An access that ends with PSLVERR returns ``apb_prdata`` zero. Between
+transfers ``apb_prdata`` keeps the value that the last completed access
+returned (zero after the APB reset), so the read bus does not toggle while
+the bus is idle or an access waits.
 ``apb_pready`` is low while the APB reset is asserted.
 
 Registers

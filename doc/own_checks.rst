@@ -33,9 +33,11 @@ failure, never a pass.
      - final netlist or RTL, cell and macro models
      - a control output is X or Z after both resets are released
    * - ``floorplan_figures.tcl``
-     - final database, func SDC, Liberty and SPEF or RC rules per corner
-     - utilization is outside the given tolerance or the die is not 1.4:1,
-       long side east-west, within 1%
+     - final and floorplan databases, func SDC, Liberty and SPEF or RC rules
+       per corner
+     - utilization is outside the given tolerance, the floorplan database is
+       not the scan-inserted netlist on the final core, or the die is not
+       1.4:1, long side east-west, within 1%
    * - ``topmetal2.py``
      - GDS
      - the block draws any TopMetal2
@@ -160,12 +162,17 @@ place of the netlist.
 Floorplan figures
 -----------------
 
-``floorplan_figures.tcl`` sums the area of the standard cells and macros on the
-final database and divides it by the core area. Fill, decap and tap cells
-(LEF classes ``CORE SPACER``, ``CORE WELLTAP`` and ``ENDCAP``) are excluded.
-The utilization target and its tolerance are arguments, so the script holds the
-design to the figures of the flow settings (0.52 and 0.03). The die must be
-1.4:1 with the long side east-west, within 1%.
+``floorplan_figures.tcl`` measures utilization as the specification defines
+it: the standard cells after scan insertion plus the macros, over the core. It
+reads them from the floorplan database (``scan_db``), which holds the
+scan-inserted netlist before the clock tree and any repair buffer, and fails
+if that database still holds a flop without scan or has a core other than the
+final database's. Fill, decap and tap cells (LEF classes ``CORE SPACER``,
+``CORE WELLTAP`` and ``ENDCAP``) are excluded. The utilization target and its
+tolerance are arguments, so the script holds the design to the figures of the
+flow settings (0.52 and 0.03). The utilization of the final layout, with the
+tree, repair and hold buffers, is printed beside it and not judged. The die
+must be 1.4:1 with the long side east-west, within 1%.
 
 It loads every corner as an STA scene and prints the insertion delay (smallest
 and largest propagated clock arrival at the register clock pins) and the skew of
@@ -176,7 +183,7 @@ check.
 
    grade=build/flow/grade/lib
    rules=$PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx
-   scripts/own/floorplan_figures.tcl db=FINAL.odb sdc=constraints/akita_cca_func.sdc \
+   scripts/own/floorplan_figures.tcl db=FINAL.odb scan_db=build/flow/2_floorplan.odb sdc=constraints/akita_cca_func.sdc \
        utilization=0.52 tolerance=0.03 \
        corner=slow_1p08V_125C:$grade/sg13g2_stdcell_slow_1p08V_125C.lib,$grade/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
        corner=typ_1p20V_25C:$grade/sg13g2_stdcell_typ_1p20V_25C.lib,$grade/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib \

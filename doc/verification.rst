@@ -393,8 +393,9 @@ windows are compared with the model.
 Note that these settings of ``EST_LAMBDA`` and ``EST_INV_LAMBDA`` lie outside
 their use as a forgetting factor. They are there to place the sums.
 
-Sign-off's mutant check (default draw, two cores, 446 s) now catches 30 of
-the 30 drawn mutants and 19 of the 20 in control logic:
+Sign-off's mutant check (default draw) catches 30 of the 30 drawn mutants
+and 20 of the 20 in control logic (run fn2 of commit 26c7892 with the bench
+below, three cores, 262 s):
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +418,7 @@ the 30 drawn mutants and 19 of the 20 in control logic:
    * - ``cca_apb`` line 170, the read-data register loaded as for an error
        in every cycle
      - survived
-     - survives
+     - caught by the read-data hold check in every run with a nonzero read
 
 The step 6 mutant was first caught only by a random value of s with a carry
 that stopped at bit 21. The family of carries that stop at each zero bit of
@@ -425,16 +426,14 @@ that stopped at bit 21. The family of carries that stop at each zero bit of
 values.
 
 The APB mutant loads zero into the read-data register in every cycle in which
-no response is loaded. Every read in the ten runs still returned the model's
-data in the cycle in which ``apb_pready`` was high wherever the model knew
-the word, and an error response
-returns zero with or without the mutant, so the check of ``apb_prdata`` on
-PSLVERR cannot see it. The mutant only changes ``apb_prdata`` after a
-transfer has completed, where the interface specification leaves the value
-open and an APB4 requester does not sample it. No test of the documented
-behaviour at the ports can catch it. It would take a rule for ``apb_prdata``
-between transfers in the interface specification (for example, that it holds
-the last read data) and a check of that rule.
+no response is loaded. Every read still returned the model's data in the
+cycle in which ``apb_pready`` was high, and an error response returns zero
+with or without the mutant, so the mutant only changed ``apb_prdata`` after a
+transfer had completed. The interface specification now states that
+``apb_prdata`` keeps the value of the last completed access between transfers,
+so that the read bus does not toggle while idle, and the testbench checks it
+at every ``clk_apb`` edge without ``apb_pready``. The design already behaved
+so, and the check catches the mutant after the first nonzero read.
 
 Not covered
 -----------
