@@ -3,6 +3,7 @@ source flow/akita_cca/setup.tcl
 set stage cts
 set stage_input $build_dir/4_place.odb
 source flow/lib/open_corners.tcl
+source flow/lib/buffer_chains.tcl
 source flow/lib/constraints.tcl
 source flow/akita_cca/clock.tcl
 
@@ -103,6 +104,9 @@ estimate_parasitics -placement
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
+if {[remove_buffer_chains 6]} {
+    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering
+}
 progress "setup repair"
 repair_timing -hold -hold_margin 0.05
 progress "hold repair"

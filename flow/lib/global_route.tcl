@@ -3,6 +3,7 @@ source flow/akita_cca/setup.tcl
 set stage global_route
 set stage_input $build_dir/5_cts.odb
 source flow/lib/open_corners.tcl
+source flow/lib/buffer_chains.tcl
 set ::clock_tree_built 1
 source flow/lib/constraints.tcl
 source flow/akita_cca/clock.tcl
@@ -72,6 +73,9 @@ report_slack "design repair"
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
+if {[remove_buffer_chains 6]} {
+    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering
+}
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
