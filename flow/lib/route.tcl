@@ -13,12 +13,20 @@ detailed_route -output_drc $build_dir/reports/route_drc.rpt \
     -save_guide_updates -verbose 1
 progress "detailed route"
 
-# Repair antennas left by the router once, and route the changed nets again
+# Keep the routed database before any repair
+write_db $build_dir/6_2_route_unrepaired.odb
+
+# Repair antennas left by the router once, and route the changed nets again.
+# The fill comes out first, since the diodes need free sites, and goes back before routing.
 check_antennas -report_file $build_dir/reports/antenna.rpt
 set antennas [ant::antenna_violation_count]
 if {$antennas} {
     puts "route: $antennas nets break the antenna rule, repairing"
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    check_placement -verbose
+    global_connect
     detailed_route -output_drc $build_dir/reports/route_drc.rpt \
         -save_guide_updates -verbose 1
     check_antennas -report_file $build_dir/reports/antenna.rpt
