@@ -1,8 +1,8 @@
 # Buffer chains left by timing repair
 
-# Remove every run of at least min_length rebuffer cells in series, each driving only the next.
-# repair_timing can string dozens of them on a side path and then fail on that path.
-proc remove_buffer_chains {min_length} {
+# Remove every run of at least min_length rebuffer cells in series, each driving only the next, or only
+# count them when remove is 0. repair_timing can string dozens of them on a side path and then fail on it.
+proc remove_buffer_chains {min_length {remove 1}} {
     set block [ord::get_db_block]
     set next [dict create]
     set has_previous [dict create]
@@ -40,10 +40,11 @@ proc remove_buffer_chains {min_length} {
         }
     }
 
-    # An empty list would strip every buffer, the clock tree too
-    if {[llength $names]} {
+    # Remove them, never with an empty list, which would strip every buffer and the clock tree too
+    if {$remove && [llength $names]} {
         remove_buffers {*}$names
     }
-    puts "flow: removed [llength $names] rebuffer cells in $chains chains of $min_length or more"
+    set verb [expr {$remove ? "removed" : "found"}]
+    puts "flow: $verb [llength $names] rebuffer cells in $chains chains of $min_length or more"
     return [llength $names]
 }

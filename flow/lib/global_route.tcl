@@ -73,12 +73,24 @@ report_slack "design repair"
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
-if {[remove_buffer_chains 6]} {
-    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering
-}
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+
+# Take out any chain of rebuffer cells that setup repair strung on a side path, and repair again.
+# Removed inside the incremental session, the chain's routes broke the router's usage counts (GRT-0229).
+if {[remove_buffer_chains 6]} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 0.0 -repair_tns 100
+    repair_timing -hold -hold_margin 0.05
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+    if {[remove_buffer_chains 6 0]} {
+        error "global route: setup repair strung a rebuffer chain again"
+    }
+}
 progress "timing repair on the global routes"
 report_slack "timing repair"
 
