@@ -108,4 +108,48 @@ stage did not produce the figure.
      - 0
      - not run
      - 82,831 / 60.8%
-
+   * - `route-1 <route_01_first_detailed_route.rst>`_
+     - 13a990e, on grt-4
+     - detailed route, failed in antenna repair
+     - 
+     - 
+     - 
+     - 
+     - 0 router markers
+     - 
+   * - `cts-3 <grt_05_rebuffer_chain.rst>`_
+     - 26c7892 frozen RTL, 2e3a27e
+     - clock tree
+     - 0.000
+     - 0.000
+     - +0.064 slow, +0.050 fast
+     - 
+     - 
+     - 83,637 / 60.1%
+   * - `grt-5 <grt_05_rebuffer_chain.rst>`_
+     - 9cb3c6d
+     - global route
+     - -1.752
+     - -9.419
+     - +0.109 slow, +0.034 fast
+     - 0
+     - not run
+     - 84,061 / 60.4%
+   * - `grt-6 <grt_05_rebuffer_chain.rst>`_
+     - 2e3a27e
+     - global route, failed (GRT-0229)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `grt-7 <grt_05_rebuffer_chain.rst>`_
+     - 9d2ce60
+     - global route
+     - -0.091
+     - -1.244
+     - +0.109 slow, +0.034 fast
+     - 0
+     - not run
+     - 84,032 / 60.4%
