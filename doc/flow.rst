@@ -4,8 +4,8 @@ Implementation flow
 Akita-CCA is implemented by a small Tcl flow that calls Yosys and OpenROAD
 directly. The flow library in ``flow/lib`` holds one script for each stage,
 and ``flow/akita_cca`` holds the block's own settings, floorplan, power grid
-and clock files. Make drives the stages and pins every tool to 4 threads, so
-that a run repeats exactly.
+and clock files. Make drives the stages and pins every tool to 4 threads,
+and detailed routing to 8, so that a run repeats exactly.
 
 Running the flow
 ----------------
@@ -172,9 +172,10 @@ removes them and placement repair adds back only those it needs.
 Floorplan
 ---------
 
-The die is a 1.4 to 1 rectangle with its long side east-west. The core is
-sized in ``flow/lib/floorplan.tcl`` from the netlist after scan replacement,
-so that standard cells and macros fill 52% of it:
+The die is a 1.4 to 1 rectangle with its long side east-west, fixed at RTL
+freeze (commit 26c7892) at 2,042.88 x 1,459.08 um (2.981 mm2) in
+``flow/akita_cca/setup.tcl``. It was sized on the frozen netlist after scan
+replacement, so that standard cells and macros fill 52% of the core:
 
 .. math::
 
@@ -191,14 +192,16 @@ the positive root of
    1.4 H^2 + 2(1.4 m_y - m_x) H - A_{core} = 0
 
 rounded to whole rows of 3.78 um. The die width is then rounded to whole
-sites of 0.48 um. The script writes every term to
-``reports/floorplan_size.txt``.
+sites of 0.48 um.
 
-On the plan's estimate of 0.62 mm2 of cells, the eight SRAMs add
-8 x 784.48 x 64.36 = 403,913 um2, the core needs 1,969,064 um2, and the
-result is a core of 1,668.00 x 1,183.14 um in a die of 1,698.72 x
-1,213.38 um (ratio 1.39999, 51.9% used). The build repeats this on the
-synthesized netlist, whose figures replace the estimate.
+On the frozen netlist the cells take 1,088,883 um2 after scan replacement
+and the eight SRAMs 8 x 784.48 x 64.36 = 403,913 um2. The core is
+2,012.16 x 1,428.84 um, the die ratio 1.4001, and the utilization 51.92%.
+``flow/lib/floorplan.tcl`` now measures the netlist on the fixed outline,
+writes every term and the outline that 52% would give to
+``reports/floorplan_size.txt``, and stops if the utilization leaves
+52 +/- 3%. The plan's estimate of 0.62 mm2 of cells would have given a core
+of 1,668.00 x 1,183.14 um.
 
 The core is split into bands from west to east. The SRAM column is the
 macro width plus 7.56 um on each side, and the corridor is 100 um wide. The
@@ -554,14 +557,22 @@ design. Otherwise it measures the clock groups on the global routes
 (``reports/clock_latency_routed.txt``). It then repairs slew, capacitance
 and timing on the global-route parasitics (``repair_design``, then
 ``repair_timing`` as after the tree) and routes the changed nets again
-incrementally. The log prints the worst setup and hold slack of both corners
+incrementally. Setup repair can string dozens of ``rebuffer*`` cells in
+series on a side branch and then fail on the path it made (run grt-5), so
+``flow/lib/buffer_chains.tcl`` removes every run of six or more such cells
+once the incremental session has ended, and a second session repairs design
+rules, setup and hold again. Removed inside the session, the chain broke the
+router's usage counts (GRT-0229). A chain that comes back stops the stage. The log prints the worst setup and hold slack of both corners
 after each of these steps (``global route: after ...``). It then
 repairs antennas with ``sg13g2_antennanp`` diodes and jumpers (five passes,
 30% ratio margin), fills the rows with ``sg13g2_fill_*`` cells and no decap
 cells, and reports timing on the global routes.
 
-``route.tcl`` routes in detail with Metal1 for pin access only, checks the
-antenna rules, and repairs and routes again once if a net breaks them. Its
+``route.tcl`` routes in detail with Metal1 for pin access only, saves
+``6_2_route_unrepaired.odb``, checks the antenna rules, and repairs and
+routes again once if a net breaks them. The fill comes out before that
+repair and goes back after it, because the diodes need free sites (run
+route-1 lost its routed layout when 98 diodes found none). Its
 report adds the router's markers (``reports/route_drc.rpt``), the antenna
 count and the signal wire length, with timing on parasitics extracted with
 the kit's maximum rules.
