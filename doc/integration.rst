@@ -9,10 +9,10 @@ specification, and the flow document derives the floorplan.
 Outline and pins
 ----------------
 
-The die is a rectangle of ratio 1.4:1 with the long side east-west. Its size
-follows from the synthesized netlist at 52% utilization, so it moves with
-the RTL until RTL freeze. The placement of commit 156dac5 gives a die of
-2,027.04 x 1,447.74 um (2.93 mm2) and a core of 1,996.32 x 1,417.50 um.
+The die is a rectangle of 2,042.88 x 1,459.08 um (2.981 mm2, ratio 1.4:1)
+with the long side east-west, and the core is 2,012.16 x 1,428.84 um. The
+outline was fixed at RTL freeze (commit 26c7892) for 52% utilization of the
+frozen netlist after scan insertion.
 
 .. list-table::
    :header-rows: 1

@@ -15,6 +15,7 @@ read_liberty $grade_dir/lib/sg13g2_stdcell_$cell_corner.lib
 read_liberty $grade_dir/lib/${sram_master}_$sram_corner.lib
 
 # Extract the routed wires with the kit's rules for this corner
+define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.$rc_rules.magic.rules
 write_spef $out_dir/akita_cca_$cell_corner.spef
 
