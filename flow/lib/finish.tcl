@@ -26,12 +26,6 @@ foreach corner {slow fast} {
 }
 
 # Report the routed figures
-set length 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    incr length [[$net getWire] getLength]
-}
 set core [$block getCoreArea]
-set stage_figures [dict create wire_length_um [format %.0f [expr {$length / double($dbu)}]] \
-    core_area_um2 [format %.0f [expr {[$core dx] / double($dbu) * [$core dy] / double($dbu)}]]]
+set stage_figures [dict create core_area_um2 [format %.0f [expr {[$core dx] / double($dbu) * [$core dy] / double($dbu)}]]]
 source flow/lib/stage_report.tcl

@@ -36,20 +36,14 @@ if {$antennas} {
 global_connect
 write_db $build_dir/6_2_route.odb
 
-# Count the router's markers and the signal wire
+# Count the router's markers; the router's log gives the wire length
 set markers 0
 if {[file exists $build_dir/reports/route_drc.rpt]} {
     set file [open $build_dir/reports/route_drc.rpt]
     set markers [regexp -all -line {^violation type} [read $file]]
     close $file
 }
-set length 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    incr length [[$net getWire] getLength]
-}
-set stage_figures [dict create router_violations $markers antenna_violations $antennas \
-    wire_length_um [format %.0f [expr {$length / double($dbu)}]]]
+set stage_figures [dict create router_violations $markers antenna_violations $antennas]
 
 # Report timing on parasitics extracted at the slow corner's rules
 define_process_corner -ext_model_index 0 slow
