@@ -20,7 +20,7 @@ KIT_VIEWS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef
 SESSION := flow/lib/open.tcl flow/akita_cca/setup.tcl $(GRADE_DIR)/grade.tcl
 CONSTRAINTS := flow/lib/constraints.tcl flow/lib/parasitics.tcl constraints/akita_cca_func.sdc constraints/akita_cca_shift.sdc
 
-.PHONY: all grade synth floorplan pdn place cts global-route route final handoff ci-flow check-floorplan clean-flow FORCE ci signoff
+.PHONY: all grade synth floorplan pdn place cts global-route route eco final handoff ci-flow check-floorplan clean-flow FORCE ci signoff
 .DELETE_ON_ERROR:
 
 all: check-floorplan
@@ -105,17 +105,26 @@ $(STAMPS)/global_route.hash: $(BUILD_DIR)/5_cts.odb flow/lib/global_route.tcl fl
 $(BUILD_DIR)/6_1_global_route.odb: $(STAMPS)/global_route.hash
 	$(OPENROAD) -log $(BUILD_DIR)/global_route.log flow/lib/global_route.tcl
 
-$(STAMPS)/route.hash: $(BUILD_DIR)/6_1_global_route.odb flow/lib/route.tcl flow/akita_cca/clock.tcl $(BACK_SESSION) \
+$(STAMPS)/route.hash: $(BUILD_DIR)/6_1_global_route.odb flow/lib/route.tcl flow/lib/extract.tcl flow/akita_cca/clock.tcl $(BACK_SESSION) \
 		$(CONSTRAINTS) FORCE
 	$(stamp)
 
 $(BUILD_DIR)/6_2_route.odb: $(STAMPS)/route.hash
 	$(OPENROAD) -log $(BUILD_DIR)/route.log flow/lib/route.tcl
 
+# Timing ECO on the routed layout
+eco: $(BUILD_DIR)/6_3_eco.odb
+
+$(STAMPS)/eco.hash: $(BUILD_DIR)/6_2_route.odb flow/lib/eco.tcl flow/akita_cca/clock.tcl $(BACK_SESSION) $(CONSTRAINTS) FORCE
+	$(stamp)
+
+$(BUILD_DIR)/6_3_eco.odb: $(STAMPS)/eco.hash
+	$(OPENROAD) -log $(BUILD_DIR)/eco.log flow/lib/eco.tcl
+
 # Final database, DEF, netlist, parasitics and GDS
 final: $(BUILD_DIR)/6_final.gds
 
-$(STAMPS)/final.hash: $(BUILD_DIR)/6_2_route.odb flow/lib/finish.tcl flow/lib/stream_gds.py flow/akita_cca/clock.tcl \
+$(STAMPS)/final.hash: $(BUILD_DIR)/6_3_eco.odb flow/lib/extract.tcl flow/lib/finish.tcl flow/lib/stream_gds.py flow/akita_cca/clock.tcl \
 		$(BACK_SESSION) $(CONSTRAINTS) FORCE
 	$(stamp)
 

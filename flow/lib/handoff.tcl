@@ -7,17 +7,16 @@ set corner $::env(HANDOFF_CORNER)
 set out_dir $build_dir/handoff
 file mkdir $out_dir
 
-# Pick the corner's graded views and extraction rules
-set names {slow {slow_1p08V_125C slow_1p08V_125C max} typ {typ_1p20V_25C typ_1p20V_25C nom} fast {fast_1p32V_m40C fast_1p32V_m55C min}}
-lassign [dict get $names $corner] cell_corner sram_corner rc_rules
+# Pick the corner's graded views
+set names {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
+lassign [dict get $names $corner] cell_corner sram_corner
 read_db $build_dir/6_final.odb
 read_liberty $grade_dir/lib/sg13g2_stdcell_$cell_corner.lib
 read_liberty $grade_dir/lib/${sram_master}_$sram_corner.lib
 
-# Extract the routed wires with the kit's rules for this corner
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.$rc_rules.magic.rules
-write_spef $out_dir/akita_cca_$cell_corner.spef
+# Annotate the final stage's extraction of this corner
+file copy -force $build_dir/6_final_$corner.spef $out_dir/akita_cca_$cell_corner.spef
+read_spef $out_dir/akita_cca_$cell_corner.spef
 
 # Read the functional constraints without the input drivers, so the model carries no port driver delay
 set ::handoff_views 1

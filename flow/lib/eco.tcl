@@ -1,0 +1,128 @@
+# Timing and antenna ECO on the routed layout
+source flow/akita_cca/setup.tcl
+set stage eco
+set stage_input $build_dir/6_2_route.odb
+source flow/lib/open_corners.tcl
+set_thread_count $route_thread_count
+
+# Annotate each corner with the routed layout's parasitics
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/6_2_route_$corner.spef
+}
+
+# Read the constraints once the tree is extracted, so that the port budgets follow its mean arrival
+set ::clock_tree_built 1
+source flow/lib/constraints.tcl
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Print the worst slack of both corners
+proc report_slack {step} {
+    set figures {}
+    foreach corner {slow fast} {
+        lappend figures [format "%s setup %.3f hold %.3f" $corner [sta::worst_slack -scene $corner -max] \
+            [sta::worst_slack -scene $corner -min]]
+    }
+    puts "eco: $step, [join $figures {, }]"
+}
+report_slack "on the routed layout"
+
+# Note each instance's master and place
+proc snapshot {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $cells
+}
+
+# Legalize only new and resized cells, take every wire off their nets, and route those nets again from scratch.
+# A partial reroute of a changed net left clock nets with the double-width rule open.
+proc route_changes {before} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set changed 0
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            continue
+        }
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: $changed cells new or changed, [dict size $nets] nets to route again"
+    global_route -end_incremental
+    detailed_route -output_drc $::build_dir/reports/eco_drc.rpt -save_guide_updates -verbose 1
+    return [list $changed [dict size $nets]]
+}
+
+# Repair hold and the antenna rule with the fill taken out
+remove_fillers
+set before [snapshot]
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.05
+check_antennas
+if {[ant::antenna_violation_count]} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+}
+lassign [route_changes $before] changed rerouted
+progress "hold and antenna repair routed"
+
+# Repair what the new wires break, at most twice
+set rounds 0
+check_antennas -report_file $build_dir/reports/eco_antenna.rpt
+set antennas [ant::antenna_violation_count]
+while {$antennas && $rounds < 2} {
+    incr rounds
+    set before [snapshot]
+    global_route -start_incremental
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    lassign [route_changes $before] more more_nets
+    incr changed $more
+    incr rerouted $more_nets
+    check_antennas -report_file $build_dir/reports/eco_antenna.rpt
+    set antennas [ant::antenna_violation_count]
+}
+progress "antenna repair"
+
+# Fill the rows again and save
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+write_db $build_dir/6_3_eco.odb
+progress "fill"
+
+# Count the router's markers and report timing on the parasitics read, which the final stage renews
+set markers 0
+if {[file exists $build_dir/reports/eco_drc.rpt]} {
+    set file [open $build_dir/reports/eco_drc.rpt]
+    set markers [regexp -all -line {^violation type} [read $file]]
+    close $file
+}
+set stage_figures [dict create changed_cells $changed rerouted_nets $rerouted router_violations $markers \
+    antenna_violations $antennas]
+source flow/lib/stage_report.tcl
