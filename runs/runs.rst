@@ -153,3 +153,12 @@ stage did not produce the figure.
      - 0
      - not run
      - 84,032 / 60.4%
+   * - `route-2 <route_02_ndr_opens.rst>`_
+     - 9d2ce60 flow, 11107db route stage, on grt-7
+     - detailed route; sign-off layout checks
+     - -0.252 (sign-off)
+     - -3.033 (sign-off)
+     - -0.047 fast (sign-off)
+     - 0
+     - 0 router markers; sign-off 91 open clock nets, 179 min-area
+     - 84,032 / 60.4%
