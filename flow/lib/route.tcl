@@ -9,6 +9,17 @@ set_thread_count $route_thread_count
 detailed_route -output_drc $build_dir/reports/route_drc.rpt \
     -save_guide_updates -verbose 1
 progress "detailed route"
+
+# Rename each net that shares its name with an instance, as the tree builder's delay buffers do,
+# because SPEF readers then take the net's nodes for the instance's pins
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "route: renamed $renamed nets that share a name with an instance"
 write_db $build_dir/6_2_route.odb
 
 # Count the router's markers and the nets that break the antenna rule, which the ECO stage repairs.
