@@ -7,7 +7,6 @@ final=$build/6_final
 grade=build/flow/grade/lib
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
-rules=$PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx
 macro=RM_IHPSG13_1P_64x64_c2_bm_bist
 mkdir -p build/own/logs
 failed=()
@@ -31,11 +30,11 @@ check clock_trunk scripts/own/clock_trunk.tcl db=$final.odb sdc=constraints/akit
 
 # Clock tree slew at each mode and corner
 for mode in func shift; do
-    for corner in slow_1p08V_125C:slow_1p08V_125C:max typ_1p20V_25C:typ_1p20V_25C:nom fast_1p32V_m40C:fast_1p32V_m55C:min; do
+    for corner in slow_1p08V_125C:slow_1p08V_125C:slow typ_1p20V_25C:typ_1p20V_25C:typ fast_1p32V_m40C:fast_1p32V_m55C:fast; do
         IFS=: read -r name sram_name rc <<< "$corner"
         check clock_slew_${mode}_$name scripts/own/clock_slew.tcl db=$final.odb sdc=constraints/akita_cca_$mode.sdc \
             lib=$grade/sg13g2_stdcell_$name.lib lib=$grade/${macro}_$sram_name.lib \
-            parasitics=$rules/ihp-sg13g2.$rc.magic.rules mode=$mode corner=$name
+            parasitics=${final}_$rc.spef mode=$mode corner=$name
     done
 done
 
@@ -60,9 +59,9 @@ check floorplan_figures scripts/own/floorplan_figures.tcl db=$final.odb scan_db=
     corner=slow_1p08V_125C:$grade/sg13g2_stdcell_slow_1p08V_125C.lib,$grade/${macro}_slow_1p08V_125C.lib \
     corner=typ_1p20V_25C:$grade/sg13g2_stdcell_typ_1p20V_25C.lib,$grade/${macro}_typ_1p20V_25C.lib \
     corner=fast_1p32V_m40C:$grade/sg13g2_stdcell_fast_1p32V_m40C.lib,$grade/${macro}_fast_1p32V_m55C.lib \
-    parasitics=slow_1p08V_125C:$rules/ihp-sg13g2.max.magic.rules \
-    parasitics=typ_1p20V_25C:$rules/ihp-sg13g2.nom.magic.rules \
-    parasitics=fast_1p32V_m40C:$rules/ihp-sg13g2.min.magic.rules
+    parasitics=slow_1p08V_125C:${final}_slow.spef \
+    parasitics=typ_1p20V_25C:${final}_typ.spef \
+    parasitics=fast_1p32V_m40C:${final}_fast.spef
 
 # No TopMetal2, and its spacing rule where any is drawn
 check topmetal2 $PYTHON_EXE scripts/own/topmetal2.py $final.gds
