@@ -229,9 +229,12 @@ ratio of 440 to 260.
 
 The SRAM pairs are stacked from the south edge of the core. Each pair has
 its upper SRAM in N and its lower one in FS, so both pin edges face a shared
-75 um channel and the backs of neighbouring pairs abut. A pair is
-2 x 64.36 + 75 = 203.72 um tall, and the stack 814.88 um, which leaves about
-368 um north of it for the estimator.
+75 um channel. The backs of neighbouring pairs stand one row (3.78 um)
+apart. The plan had them abut, but abutted SRAMs break the kit's M2.b
+(3,864 markers along the shared edges) and NW.b1 (774) in the first routed
+GDS (run route-2). A pair is 2 x 64.36 + 75 = 203.72 um tall, and the stack
+814.88 + 3 x 3.78 = 826.22 um, which leaves about 357 um north of it for the
+estimator.
 
 .. list-table:: SRAM stack, north to south
    :header-rows: 1
@@ -721,7 +724,7 @@ for each and exits with an error on any ``FAIL``.
      - die ratio 1.4 +/- 0.005, long side east-west
    * - Macros
      - order and orientation north to south as planned, 75 um channel in
-       each pair, backs abutting
+       each pair, 3.78 um between the backs of neighbouring pairs
    * - Keep-outs
      - no cell inside 5 um (ends) or 1.89 um (long edges) of a macro
    * - Pins

@@ -70,7 +70,7 @@ foreach entry [lsort -integer -index 0 $stack] {
         if {[[lindex $entry 1] getOrient] eq "R0"} {
             check {abs($gap - $sram_channel) < 0.01} [format "%s faces a %.2f um channel, planned %.2f" $name $gap $sram_channel]
         } else {
-            check {abs($gap) < 0.01} [format "%s abuts the SRAM below it (gap %.2f um)" $name $gap]
+            check {abs($gap - $sram_back_gap) < 0.01} [format "%s stands %.2f um above the SRAM below it, planned %.2f" $name $gap $sram_back_gap]
         }
     }
     set previous $box

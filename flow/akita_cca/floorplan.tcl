@@ -26,11 +26,14 @@ foreach {band x0 x1} [list control $core_x0 $column_x0 sram_column $column_x0 $c
 }
 close $file
 
-# Stack the SRAM pairs from the south edge, each pair's pin edges facing its shared channel
+# Stack the SRAM pairs from the south edge, each pair's pin edges facing its shared channel, one row apart
 set sram_x [expr {round(($column_x0 + $sram_side_gap) / $site_width) * $site_width}]
 set y $core_y0
 foreach pair [lreverse $sram_pairs] {
     lassign $pair upper lower
+    if {$y > $core_y0} {
+        set y [expr {$y + $sram_back_gap}]
+    }
     foreach wrapper $pair {
         set found [get_cells -filter "ref_name == $sram_master" $wrapper.*]
         if {[llength $found] != 1} {

@@ -52,6 +52,8 @@ set control_share [expr {440.0 / (440.0 + 260.0)}]
 set corridor_width 100.0
 set sram_side_gap 7.56
 set sram_channel 75.0
+# One row between the backs of neighbouring pairs: abutted, the SRAMs' edge shapes break M2.b and NW.b1
+set sram_back_gap 3.78
 set sram_pairs {
     {u_sram_cov u_sram_param}
     {u_sram_regr u_sram_loop}
