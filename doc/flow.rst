@@ -673,12 +673,24 @@ PWM group 5. Detailed routing has not been run on this result.
 Final layout
 ------------
 
+The ECO stage (``eco.tcl``) reads the route stage's SPEF of the slow and the
+fast corner, reads the constraints again so that the port budgets follow the
+extracted tree, and takes the fill out. It repairs hold with a margin of
+0.05 ns and puts diodes on the nets that break the antenna rule, locks every
+other cell while it legalizes the new ones, takes every wire off each net of
+a new, resized or moved cell, and routes those nets again from scratch. Up
+to two more rounds repair the antennas that the new wires break. It then
+fills the rows again and writes ``6_3_eco.odb``.
+
 ``finish.tcl`` writes ``6_final.odb``, ``6_final.def`` and the netlist
 ``6_final.v`` before any extraction, because extraction drops the router's
-patches from the database. It then extracts the slow corner with the kit's
-maximum rules and the fast corner with the minimum rules
-(``libs.tech/librelane/openrcx``), writes one SPEF for each and reports timing
-on them.
+patches from the database. Extraction (``flow/lib/extract.tcl``, also used
+by the route stage) reads the kit's ``IHP_rcx_patterns.rules``
+(``libs.tech/librelane/openrcx``), gives each cut layer its resistance,
+writes the typical SPEF and scales the capacitance by 1.12 for the slow and
+0.88 for the fast SPEF, as sign-off does. The kit's ``magic`` rules read
+0.209 pF on a 140 um net (run route-2) and are not used. The stage reports
+timing on the slow and fast SPEF.
 
 ``flow/lib/stream_gds.py`` streams ``6_final.gds`` from the DEF with
 KLayout. It reads the DEF with the kit's layer map and absolute LEF paths, so

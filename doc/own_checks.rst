@@ -81,19 +81,19 @@ with ``typ`` it also compares the register clock pins with the 150 ps typical
 limit, as information only.
 
 One run covers one mode and one corner, so ``make signoff`` runs it six times.
-Give a SPEF, or the kit's OpenRCX rules and let the script extract. Use the
-``max`` rules at the slow corner, ``nom`` at the typical corner and ``min`` at
-the fast corner (``$PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx/``).
+Give a SPEF, or OpenRCX rules and let the script extract. ``make signoff``
+gives the final stage's SPEF of each corner (``6_final_slow.spef``,
+``6_final_typ.spef`` and ``6_final_fast.spef``), extracted as the flow
+document describes.
 
 .. code-block:: sh
 
-   rules=$PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx
    for mode in func shift; do
-     for corner in slow_1p08V_125C:max typ_1p20V_25C:nom fast_1p32V_m40C:min; do
-       scripts/own/clock_slew.tcl db=FINAL.odb sdc=constraints/akita_cca_$mode.sdc \
+     for corner in slow_1p08V_125C:slow typ_1p20V_25C:typ fast_1p32V_m40C:fast; do
+       scripts/own/clock_slew.tcl db=build/flow/6_final.odb sdc=constraints/akita_cca_$mode.sdc \
            lib=build/flow/grade/lib/sg13g2_stdcell_${corner%:*}.lib \
            lib=build/flow/grade/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_${corner%:*}.lib \
-           parasitics=$rules/ihp-sg13g2.${corner#*:}.magic.rules mode=$mode corner=${corner%:*}
+           parasitics=build/flow/6_final_${corner#*:}.spef mode=$mode corner=${corner%:*}
      done
    done
 
@@ -182,15 +182,14 @@ check.
 .. code-block:: sh
 
    grade=build/flow/grade/lib
-   rules=$PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx
    scripts/own/floorplan_figures.tcl db=FINAL.odb scan_db=build/flow/2_floorplan.odb sdc=constraints/akita_cca_func.sdc \
        utilization=0.52 tolerance=0.03 \
        corner=slow_1p08V_125C:$grade/sg13g2_stdcell_slow_1p08V_125C.lib,$grade/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
        corner=typ_1p20V_25C:$grade/sg13g2_stdcell_typ_1p20V_25C.lib,$grade/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib \
        corner=fast_1p32V_m40C:$grade/sg13g2_stdcell_fast_1p32V_m40C.lib,$grade/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib \
-       parasitics=slow_1p08V_125C:$rules/ihp-sg13g2.max.magic.rules \
-       parasitics=typ_1p20V_25C:$rules/ihp-sg13g2.nom.magic.rules \
-       parasitics=fast_1p32V_m40C:$rules/ihp-sg13g2.min.magic.rules
+       parasitics=slow_1p08V_125C:build/flow/6_final_slow.spef \
+       parasitics=typ_1p20V_25C:build/flow/6_final_typ.spef \
+       parasitics=fast_1p32V_m40C:build/flow/6_final_fast.spef
 
 TopMetal2
 ---------
