@@ -162,3 +162,22 @@ stage did not produce the figure.
      - 0
      - 0 router markers; sign-off 91 open clock nets, 179 min-area
      - 84,032 / 60.4%
+   * - `eco-1, full-1 <eco_01_full_signoff.rst>`_
+     - 5440926, ECO on route-2 before its antenna repair
+     - GDS and whole sign-off run
+     - -0.387 (sign-off)
+     - -15.23 (sign-off)
+     - -0.087 fast, -0.036 typical (sign-off)
+     - 0
+     - 0 router markers; sign-off 91 open clock nets, 176 min-area
+     - 84,305 / 60.6%
+   * - `grt-8 <grt_08_sram_gap_port_buffers.rst>`_
+     - SRAM back gap and port buffers (this commit)
+     - global route
+     - -0.030
+     - -0.037
+     - +0.113 slow, +0.033 fast
+     - 0
+     - not run
+     - 84,447 / 60.6%
+

@@ -65,6 +65,9 @@ source flow/lib/scan.tcl
 global_connect
 progress "scan chains"
 
+# Put a buffer between each port and the logic, which sign-off's electrical check asks of a block
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement
 repair_design

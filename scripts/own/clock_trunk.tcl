@@ -101,6 +101,13 @@ set path [odb::dbWirePath]
 set shape [odb::dbWirePathShape]
 foreach name $trunk_nets {
   set net [$block findNet $name]
+  if {$net == "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net == "NULL"} {
+    lappend violations "$name is not in the database"
+    continue
+  }
   set wire [$net getWire]
   if {$wire == "NULL"} {
     lappend violations "$name has no routed wire"

@@ -20,6 +20,8 @@ foreach key {db scan_db sdc corner parasitics utilization tolerance} {
     exit 1
   }
 }
+set failures {}
+
 # Sum the cell and macro area of a database over its core
 proc area_figures {block} {
   set cell_area 0
