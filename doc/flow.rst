@@ -230,9 +230,11 @@ ratio of 440 to 260.
 The SRAM pairs are stacked from the south edge of the core. Each pair has
 its upper SRAM in N and its lower one in FS, so both pin edges face a shared
 75 um channel. The backs of neighbouring pairs stand one row (3.78 um)
-apart. The plan had them abut, but abutted SRAMs break the kit's M2.b
-(3,864 markers along the shared edges) and NW.b1 (774) in the first routed
-GDS (run route-2). A pair is 2 x 64.36 + 75 = 203.72 um tall, and the stack
+apart. The plan had them abut, but the kit's deck marks abutted SRAMs with
+M2.b (3,864 markers along the shared edges) and NW.b1 (774) in the first
+routed GDS (run full-1). Sign-off's drc check leaves these markers out of
+its count, since they lie just inside the SRAM outlines, but they stand
+between two SRAM layouts and are kept out by the gap. A pair is 2 x 64.36 + 75 = 203.72 um tall, and the stack
 814.88 + 3 x 3.78 = 826.22 um, which leaves about 357 um north of it for the
 estimator.
 

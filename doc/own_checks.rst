@@ -210,17 +210,45 @@ part.
 Runs so far
 -----------
 
-The block is not routed yet, so the layout scripts have not run on
-``akita_cca``. The two simulations ran on the netlist of the placed database
-of run place-3 (commit 156dac5), written by OpenROAD with its scan chains
-stitched:
+All seven scripts ran through ``scripts/own/run_all.sh`` on final-1, the
+final layout of run eco-1 (see runs/), with its netlist, SPEF and GDS.
 
-* ``four_state``: PASS, no unknown sample of the control outputs after both
-  resets.
-* ``scan_shift``: PASS, the seven ``clk_core`` chains of 1,339 or 1,340
-  flops and the ``clk_apb`` chain of 96 flops each delivered 65 of 65 bits
-  after exactly their length in clocks. The SRAM model needs the kit's
-  ``RM_IHPSG13_1P_core_behavioral_bm_bist.v`` as a second ``--model``.
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result on final-1
+   * - ``clock_trunk.tcl``
+     - FAIL. 556 nets above the leaf level carry 37,394 um of Metal4 and
+       36,275 um of Metal5 at 0.4 um, and 2,069 um of Metal2 and 5,200 um of
+       Metal3 at 0.2 um in 1,003 segments beyond 2 um of a pin
+   * - ``clock_slew.tcl``
+     - FAIL at the slow and typical corners in both modes: the four trunk
+       loads ``clock_gate_driver0/A``, ``clock_gate_driver1/A``,
+       ``clock_spine_pwm/A`` and ``clock_spine_corridor/A`` reach 0.538 to
+       0.542 ns slow. PASS at the fast corner. Register clock pins reach
+       0.319 ns typical
+   * - ``scan_shift.py``
+     - PASS, eight chains shift on their clocks
+   * - ``four_state.py``
+     - PASS, every control output known after reset
+   * - ``floorplan_figures.tcl``
+     - PASS. Utilization 0.5192 of the scan-inserted netlist (1,088,883 um2 of
+       cells with 9,470 scan flops and 403,913 um2 of SRAM over 2,875,055 um2
+       of core), 0.6060 on the final layout (not judged), die 2,042.88 x
+       1,459.08 um (ratio 1.4001). ``clk_core`` arrives at 0.780 to
+       2.116 ns slow, 0.526 to 1.468 ns typical and 0.359 to 1.053 ns fast,
+       the earliest pins being the SRAM clocks; ``clk_apb`` at 0.424 to
+       0.549 ns slow
+   * - ``topmetal2.py``
+     - PASS, no TopMetal2
+
+``floorplan_figures.tcl`` was also given the synthesized database as
+``scan_db``, whose flops have no scan twin and whose core is empty. It
+printed ``the scan database holds 0 scan flops and 9470 plain ones, so it is
+not the scan-inserted netlist``, ``the scan database's core 0 0 0 0 differs
+from the final one``, ``utilization inf outside 0.52 +/- 0.03`` and ``FAIL, 3
+problems``.
 
 Each script was also run on small scratch inputs under ``build/own/``, which are not part of
 the repository: a small routed IHP database with two clocks, a clock gate and

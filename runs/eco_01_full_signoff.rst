@@ -20,7 +20,16 @@ with the kit's pattern rules:
     eco: run_time_s             1328
 
 The final stage (final-1) streamed the GDS, and ``signoff run`` ran whole
-on it, both modes and the slow, typical and fast corners (full-1, 6 jobs).
+on it, both modes and the slow, typical and fast corners (full-1, 6 jobs,
+43 minutes, drc the longest at 2,570 s):
+
+::
+
+    SIGNOFF FAIL akita_cca (not signed off): 12 passed; failed: gatesim, equiv, structure, crossings, antenna, power, ir, clocks, sdc, constrained, exceptions; open: routing, drc, lvs, parasitics, slack, electrical, record; not applicable: frozen, rebuilt, levels, faults
+    figures: ... die_area_um2=2.9807e+06 core_area_um2=2.8751e+06 cell_area_um2=1.3383e+06 wire_length_um=5.1659e+06 power_mw=92.479 period_ns=7.5 setup_slack_ns=-0.38672 hold_slack_ns=-0.087486
+
+Every check listed as failed failed only because its pending row had
+nothing left under it; those rows are now removed.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +57,13 @@ on it, both modes and the slow, typical and fast corners (full-1, 6 jobs).
      - 726 slew pins at the slow corner (worst 1.719 ns), 3 leaf roots with
        fanout 32, 496 ports without a buffer
    * - drc
-     - see below
+     - 83 M4.d, 93 M5.d and 1 M4.b marker on the open clock nets, 1 M1.e by
+       ``u_sram_param``; the markers file also holds 3,864 M2.b and 774
+       NW.b1 places where SRAM backs abut, which the check does not count
+   * - goals
+     - pass (sweep latency 142 cycles, estimator 24 cycles a coil)
+   * - record
+     - open, no runs/signoff.csv yet
 
 Sign-off's routing check on the route-2 database as the router left it, before
 any repair, passes: no open net and no min-area marker. Both incremental

@@ -1,10 +1,12 @@
 grt-8: one row between SRAM pairs, and buffered ports
 =====================================================
 
-Two findings of full-1 change the placement: sign-off's drc on the routed
-GDS of route-2 found 3,864 M2.b and 774 NW.b1 markers along the shared
-edges of SRAMs whose backs abut, and the electrical check found 496 ports
-that meet logic with no buffer between. The pairs now stand one row
+Two findings of full-1 change the placement. The kit's deck, as sign-off's
+drc runs it, marks 3,864 M2.b and 774 NW.b1 places along the shared edges of
+SRAMs whose backs abut. The check does not count them, because they lie
+0.025 um inside the SRAM outlines, but the shapes that meet there belong to
+two SRAM instances. The electrical check found 496 ports that meet logic
+with no buffer between. The pairs now stand one row
 (3.78 um) apart, and placement puts a ``sg13g2_buf_2`` on every port
 (``buffer_ports``) before design repair.
 

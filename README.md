@@ -11,46 +11,59 @@ An APB4 port on its own clock configures the block and reads back the
 estimates. The block is built on IHP SG13G2 at 133 MHz for a 15-year
 continuous-duty grade, as one flat level with eight 64x64 SRAMs.
 
-![Placed layout](runs/layout.png)
+![Final layout](runs/layout.png)
 
-The picture shows the placed layout of run place-3 (commit 156dac5), drawn
-with every layer: the
-control band in the west, the column of eight SRAMs in four face-to-face
-pairs from the south edge with the estimator north of it, and the PWM band
-in the east.
+The picture shows the final layout of run eco-1 (frozen RTL of commit
+26c7892, flow of commit 5440926), drawn from its GDS: standard cells in
+grey, the eight SRAMs in blue, the TopMetal1 supply straps in light yellow
+and the double-width clock wires in red. The control band is in the west,
+the column of SRAM pairs from the south edge with the estimator north of it,
+and the PWM band, with its dense gated clocks, in the east.
+
+## RTL freeze and outline
+
+RTL freeze is declared at commit 26c7892. From there on an RTL change needs
+a reason from a report, a review finding or a failing test. The outline was
+computed from the frozen netlist after scan insertion for 52% utilization
+and is fixed in the floorplan: the die is 2,042.88 x 1,459.08 um
+(2.981 mm2, ratio 1.4001, long side east-west) and the core
+2,012.16 x 1,428.84 um, at 51.92% utilization.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run (commit) |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sweep latency, beat 0 to row 7's shadow write | at most 145 cycles | 142 | bench `+test=workload` (880b926) |
-| Estimator rate | at most 24 cycles a coil | 24 | bench `+test=workload` (880b926) |
-| Bench runs on the RTL | all pass | 10 of 10 | sign-off `bench` (880b926) |
-| Coverage, lines and branches | at least 90% | 99.4% and 98.3% | sign-off `coverage` (880b926) |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 | sign-off `mutants` (bench of cb718b6) |
-| Cells | locked ceiling 66,000 | 61,063 without ABC buffers | synthesis (156dac5) |
-| Setup slack at first placement, slow corner, derates, ideal clocks | at least -0.375 ns | +0.031 ns; -1.561 ns once the SRAM channels are kept clear | place-3 (156dac5); place-4 (13a990e) |
-| Setup and hold after the clock tree, slow and fast corners | no negative slack | 0.000 ns setup, +0.079 / +0.049 ns hold | cts-2 (13a990e) |
-| Global-route overflow | none | 0 (11,712 before the channels were kept clear) | grt-4 (13a990e); grt-1 |
-| Setup and hold after global routing | no negative slack | -0.065 ns setup slow, +0.103 / -0.018 ns hold | grt-4 (13a990e) |
-| Utilization, cells after scan plus SRAMs over the core | 52% | 52.0% at the floorplan, 60.8% after global-route repair | floorplan of place-3, grt-4 |
-| No unknown control output after reset (Icarus, four-state) | none | none | own `four_state` on the place-3 netlist |
-| Scan shift through all eight chains | every bit arrives | 65 of 65 bits on each chain | own `scan_shift` on the place-3 netlist |
-| Bench on netlists, from random and all-ones starts | all pass | all pass on the synthesized and the placed netlist | sign-off `gatesim` on place-3 (156dac5) |
-| Setup and hold after routing, DRC, LVS, antennas, IR drop | clean, IR within 2% | not measured | no routed database yet |
+| Sweep latency, beat 0 to row 7's shadow write | at most 145 cycles | 142 | sign-off `goals` on full-1 |
+| Estimator rate | at most 24 cycles a coil | 24 | sign-off `goals` on full-1 |
+| Bench runs on the RTL | all pass | 10 of 10 | sign-off `bench` on full-1 |
+| Coverage, lines and branches | at least 90% | 99.6% and 98.5% | sign-off `coverage` on full-1 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 | sign-off `mutants` on full-1 |
+| Bench on the synthesized and final netlists, random and all-ones starts | all pass | 20 of 20 | sign-off `gatesim` on full-1 |
+| Final netlist equal to the synthesized one, and to the RTL | proved | pass (3 of 31,180 RTL points by random cycles) | sign-off `equiv`, `rtl` on full-1 |
+| Cells | locked ceiling 66,000 | 62,435 without ABC buffers at synthesis, 84,305 placed with tree, repair and port logic | synthesis (26c7892), eco-1 |
+| Utilization, cells after scan plus SRAMs over the core | 52% | 51.92% (60.6% on the final layout with the tree and repair buffers) | own `floorplan_figures` on final-1 |
+| Setup and hold, every mode and corner | no negative slack | setup -0.387 ns slow, hold -0.087 ns fast and -0.036 ns typical | sign-off `slack` on full-1 |
+| Routing, DRC, LVS | clean | 91 clock nets with the double-width rule open, 176 min-area and 2 spacing markers | sign-off on full-1 |
+| Antennas, IR drop, power | clean, drop within 2% | pass; drop 0.45% on VSS and 0.14% on VDD; 92.5 mW on the workload, typical corner | sign-off on full-1 |
+| Clock trunk on Metal4 and Metal5 at double width | every net above the leaf level | 1,003 segments on Metal2 and Metal3 | own `clock_trunk` on final-1 |
+| Clock tree slew | at most 0.4 ns | 0.542 ns at the trunk loads, slow corner | own `clock_slew` on final-1 |
+| Scan shift through all eight chains, four-state reset, no TopMetal2 | pass | pass | own checks on final-1 |
 
-Figures from runs place-1 to grt-4 are recorded in runs/. The design is one
-flat level, so its own timing is its flat timing.
+Figures from runs place-1 to full-1 are recorded in runs/, with the whole
+sign-off run in runs/eco_01_full_signoff.rst. The design is one flat level,
+so its own timing is its flat timing.
 
 ## Status
 
-The block is **not signed off**. RTL, model, bench, constraints and the flow
-through placement are complete, and CI holds them. Placement keeps the SRAM
-channels clear of other logic, and global routing passes with no overflow and
-timing within 0.07 ns (run grt-4); detailed routing, the GDS, the whole
-`signoff run`, the own layout checks and the hand-off views are open. Every
-open item is listed in `signoff/pending` with its figure. RTL freeze has not
-been declared, so the outline still follows the synthesized netlist.
+The block is **not signed off**. The first full pass reached a GDS of the
+whole design and a whole `signoff run` (full-1): 24 checks pass, and
+routing, lvs, parasitics, drc, slack, electrical and record stay open. The
+main cause is known: the ECO's incremental reroute of clock nets that carry
+the double-width rule leaves 91 of them open, while the same nets pass
+sign-off's routing check straight from the detailed router. Every open item
+is listed in `signoff/pending` with its figure and cause. Since full-1, the
+SRAM pairs stand one row apart and every port is buffered; that flow has
+been run through global routing only (grt-8).
 
 ## Running
 
@@ -59,13 +72,17 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the machine's `signoff` command on the RTL and the bench
-(`--only lock,design,bench,mutants`), the flow through placement with its
-floorplan and scan checks, and `signoff run --early` on the placed
+(`--only lock,design,bench,coverage,mutants`), the flow through placement
+with its floorplan and scan checks, and `signoff run --early` on the placed
 database, and ends with a line `ci: N passed, N failed`.
 
-`make` builds every result from the committed files through placement;
-`make cts`, `make route` and `make final` continue to the final database and
-GDS (see doc/flow.rst). Results go to build/, which may be a link to a
+`make` builds every result from the committed files through placement.
+`make cts`, `make global-route`, `make route`, `make eco` and `make final`
+continue to the final database and GDS, and `make handoff` writes the
+hand-off views (see doc/flow.rst and doc/integration.rst). `make signoff`
+rebuilds everything from a clean checkout, runs the whole `signoff run` on
+the final layout and then the project's own checks
+(`scripts/own/run_all.sh`). Results go to build/, which may be a link to a
 folder outside the checkout.
 
 ## Tools
