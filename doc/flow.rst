@@ -50,12 +50,20 @@ Results go to ``build/flow`` (``BUILD_DIR``), and the graded kit views to
      - ``flow/lib/global_route.tcl``
      - ``6_1_global_route.odb``
    * - Detailed routing
-     - ``flow/lib/route.tcl``
-     - ``6_2_route.odb``
+     - ``flow/lib/route.tcl``, ``flow/lib/extract.tcl``
+     - ``6_2_route.odb``, ``6_2_route_{typ,slow,fast}.spef``
+   * - Timing and antenna ECO
+     - ``flow/lib/eco.tcl``
+     - ``6_3_eco.odb``
    * - Final layout
-     - ``flow/lib/finish.tcl``, ``flow/lib/stream_gds.py``
+     - ``flow/lib/finish.tcl``, ``flow/lib/extract.tcl``,
+       ``flow/lib/stream_gds.py``
      - ``6_final.odb``, ``6_final.def``, ``6_final.v``,
-       ``6_final_slow.spef``, ``6_final_fast.spef``, ``6_final.gds``
+       ``6_final_{typ,slow,fast}.spef``, ``6_final.gds``
+   * - Hand-off views
+     - ``flow/lib/handoff.tcl``, one session a corner
+     - ``handoff/``: GDS, LEF, netlist, SPEF and Liberty of each corner,
+       both SDC files
 
 A stage is redone when the content of its inputs changes, not their dates.
 Each stage has a stamp under ``stamps/`` that holds the SHA-256 of every
@@ -69,7 +77,7 @@ time, and the stages write their figures to ``reports/synth_summary.txt``,
 ``reports/place_summary.txt``.
 
 The back-end stages follow placement: ``make cts``, ``make global-route``,
-``make route`` and ``make final``. Each starts from the database of the stage
+``make route``, ``make eco``, ``make final`` and ``make handoff``. Each starts from the database of the stage
 before it and saves its own, so an edit of the routing script reruns routing
 and what follows, never the tree. They load the slow and the fast corner of the
 graded views together, and each writes ``reports/STAGE_summary.txt`` (worst

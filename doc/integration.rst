@@ -109,7 +109,36 @@ Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
 Hand-off views
 --------------
 
-The hand-off is GDS, the LEF abstract, Liberty timing models with the grade's
-derate for each corner, the netlist, SPEF and the SDC of each mode, all from
-one passing run. They are not built yet: the block has not been routed in a
-committed run.
+``make handoff`` writes the hand-off views to ``build/flow/handoff`` from the
+final database. Each corner is written in an OpenROAD session of its own,
+so that the fast model never takes the slow corner's delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Layout
+     - ``akita_cca.gds``
+   * - Abstract
+     - ``akita_cca.lef``
+   * - Netlist
+     - ``akita_cca.v``
+   * - Parasitics
+     - ``akita_cca_slow_1p08V_125C.spef``, ``akita_cca_typ_1p20V_25C.spef``,
+       ``akita_cca_fast_1p32V_m40C.spef``
+   * - Timing models, with the grade's derates
+     - ``akita_cca_slow_1p08V_125C.lib``, ``akita_cca_typ_1p20V_25C.lib``,
+       ``akita_cca_fast_1p32V_m40C.lib``
+   * - Constraints
+     - ``akita_cca_func.sdc``, ``akita_cca_shift.sdc``
+
+The timing models are written from the functional SDC without the input
+driver, so that your level adds its own. The SDC files source the graded
+derates from ``build/flow/grade/grade.tcl`` and the port-budget helper of
+the sign-off installation, so they are read in this project's tree.
+
+The views have been built from the final layout of run eco-1, which is not
+signed off (91 clock nets open, setup and hold misses; see the README), so
+none of them is releasable yet, and none has been read back at an
+integrating level.
