@@ -180,4 +180,13 @@ stage did not produce the figure.
      - 0
      - not run
      - 84,447 / 60.6%
+   * - `rebuild-1 <rebuild_01_make_signoff.rst>`_
+     - 5440926, clean clone, make signoff
+     - GDS, hand-off views, whole sign-off run and own checks
+     - -0.482 (sign-off)
+     - -27.29 (sign-off)
+     - -0.087 fast, -0.042 typical (sign-off)
+     - 0
+     - sign-off 84 open clock nets, 166 min-area
+     - 84,304 / 60.6%
 

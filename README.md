@@ -65,6 +65,15 @@ is listed in `signoff/pending` with its figure and cause. Since full-1, the
 SRAM pairs stand one row apart and every port is buffered; that flow has
 been run through global routing only (grt-8).
 
+## Clean rebuild
+
+`make signoff` ran once on a fresh clone of commit 5440926 with an empty
+build folder: 2 h 3 min in all, of which 35 min detailed routing, 21 min
+the ECO, 35 min `signoff run` and 10 min the own checks. It reached the
+same open items as full-1 (84 open clock nets, setup -0.482 ns, hold
+-0.087 ns). The stage times and results are in
+runs/rebuild_01_make_signoff.rst.
+
 ## Running
 
 The test command, which CI runs through `.ci/run`, is:
