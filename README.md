@@ -56,7 +56,7 @@ so its own timing is its flat timing.
 ## Status
 
 The block is **not signed off**. The first full pass reached a GDS of the
-whole design and a whole `signoff run` (full-1): 24 checks pass, and
+whole design and a whole `signoff run` (full-1): 23 checks pass, and
 routing, lvs, parasitics, drc, slack, electrical and record stay open. The
 main cause is known: the ECO's incremental reroute of clock nets that carry
 the double-width rule leaves 91 of them open, while the same nets pass
