@@ -61,7 +61,10 @@ set sram_pairs {
     {u_sram_ref0 u_sram_ref1}
 }
 set sram_halo_x 5.0
-set sram_halo_y 1.89
+# Along the long edges: the SRAM's N-well reaches 0.225 um past its pin edge and a cell's 0.39 um past its row, and
+# NW.b1 wants 1.8 um of P-well between N-wells of different nets, so a row whose N-well faces the SRAM must end
+# 2.415 um or more from it. At 1.89 um the top row of the northern channel stood 2.08 um off (run rebuild-2).
+set sram_halo_y 2.42
 set signal_layers Metal1-Metal5
 set pin_layer_side Metal3
 set pin_layers_top {Metal2 Metal4}

@@ -24,6 +24,8 @@ source flow/lib/constraints.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 source flow/lib/clock_guides.tcl
+source flow/akita_cca/clock.tcl
+pad_clock_rule_cells
 
 # Hold the test controls as each sign-off mode does
 proc set_mode {mode} {
@@ -130,7 +132,9 @@ set_mode func
 if {$eco_round == 1} {
     repair_design -slew_margin 10 -cap_margin 10
 }
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# The nets that repair makes have no parasitics until they are routed and extracted: in run eco-3, setup read
+# +0.050 ns before routing and -0.222 ns on the extraction, so setup is repaired with that much to spare.
+repair_timing -setup -setup_margin 0.25 -repair_tns 100
 repair_timing -hold -hold_margin 0.08
 set_mode shift
 repair_timing -hold -hold_margin 0.08

@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 source flow/lib/constraints.tcl
 source flow/akita_cca/clock.tcl
 set_propagated_clock [all_clocks]
+pad_clock_rule_cells
 
 # Keep signals off Metal1, and clock nets above the leaf level on Metal4 and Metal5.
 # The global router applies the clock range only to clock nets that drive no register or SRAM.
@@ -70,9 +71,14 @@ detailed_placement
 global_route -end_incremental
 progress "design repair on the global routes"
 report_slack "design repair"
+# Setup is repaired with a margin for what the estimate misses against extraction. Run rebuild-2 lost 0.68 ns from
+# here to the routed extraction on its worst path: its wires there carried up to 38% more capacitance than
+# estimated (Metal5 was estimated at half its extracted value), and its capture clock came 0.1 ns earlier than on
+# the global routes.
+set grt_setup_margin 0.1
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
@@ -83,7 +89,7 @@ if {[remove_buffer_chains 6]} {
     estimate_parasitics -global_routing
     global_route -start_incremental
     repair_design -slew_margin 20 -cap_margin 20
-    repair_timing -setup -setup_margin 0.0 -repair_tns 100
+    repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
     repair_timing -hold -hold_margin 0.05
     detailed_placement
     global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt

@@ -38,6 +38,7 @@ if {![$block designIsRouted 0]} {
 # Walk each clock from its port through every cell whose output carries the clock
 set leaf_nets {}
 set trunk_nets {}
+set db_nets [dict create]
 set queue {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -84,6 +85,8 @@ while {[llength $queue]} {
     lappend leaf_nets $name
   } else {
     lappend trunk_nets $name
+    # STA may name a net by a hierarchical alias that the flat database does not hold, so keep its own net
+    dict set db_nets $name [sta::sta_to_db_net $net]
   }
   lappend queue {*}$next
 }
@@ -100,11 +103,8 @@ set lengths [dict create]
 set path [odb::dbWirePath]
 set shape [odb::dbWirePathShape]
 foreach name $trunk_nets {
-  set net [$block findNet $name]
-  if {$net == "NULL"} {
-    set net [$block findNet [string map {\\ {}} $name]]
-  }
-  if {$net == "NULL"} {
+  set net [dict get $db_nets $name]
+  if {$net == "NULL" || $net eq ""} {
     lappend violations "$name is not in the database"
     continue
   }
