@@ -164,6 +164,62 @@ The flow reads the functional SDC and then removes the case analysis on
 ``scan_en`` and ``test_mode``, so that repair buffers the scan enable and
 sees the shift paths. The checks read each mode's file as written.
 
+Wire estimates
+~~~~~~~~~~~~~~
+
+Placement, the tree and global routing judge wires by per-unit-length
+resistance and capacitance (``flow/lib/parasitics.tcl``). The values are
+fitted by least squares to the flow's own extraction of run rebuild-2's
+routed layout: ``scripts/layer_lengths.tcl`` writes each routed net's length
+per layer and its via count, and ``scripts/fit_layer_rc.py`` fits the
+extracted wire capacitance and resistance of the 35,444 signal nets of 20 um
+or more against them (median error 10%), and those of the 483 clock-rule nets
+apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Fitted R (ohm/um)
+     - Fitted C (fF/um)
+     - Earlier estimate R
+     - Earlier estimate C
+   * - Metal2
+     - 0.441
+     - 0.167
+     - 2.535
+     - 0.169
+   * - Metal3
+     - 0.441
+     - 0.185
+     - 1.543
+     - 0.183
+   * - Metal4
+     - 0.437
+     - 0.177
+     - 0.631
+     - 0.166
+   * - Metal5
+     - 0.440
+     - 0.193
+     - 0.684
+     - 0.086
+   * - Clock rule, Metal4 and Metal5
+     - 0.44
+     - 0.121
+     - 0.684
+     - 0.086
+
+The earlier values, taken from OpenROAD-flow-scripts, put Metal5 at half its
+extracted capacitance. Nets that cross the SRAM column run there, so repair
+on the global routes sized their drivers for half the load: rebuild-2 came
+out of the detailed router with 476 slew misses at the slow corner (up to 2.0
+ns on ``sg13g2_buf_1`` fanout buffers in the column) and 0.68 ns worse in
+setup than on the global routes. Capacitance is scaled by 1.12 at the slow
+corner and 0.88 at the fast one, as extraction and sign-off scale it; a
+session that reads only the slow views takes the slow value. Vias count 20
+ohm, as the extraction sets them.
+
 Synthesis
 ---------
 
@@ -266,8 +322,13 @@ estimator.
      - ``u_sram_ref1``
 
 Rows are cut around each SRAM with a keep-out of 5 um at its ends and
-1.89 um (half a row) along its long edges, so the capture registers can
-still sit right beside the pins. The channels carry no placement blockage,
+2.42 um along its long edges, so the capture registers can still sit right
+beside the pins. The long-edge keep-out comes from the kit's NW.b1 rule: the
+SRAM's N-well reaches 0.225 um past its pin edge and a cell's 0.39 um past its
+row, and N-wells of different nets need 1.8 um between them, so a row whose
+N-well faces the SRAM must end 2.415 um or more from it. At 1.89 um the top
+row of the northern channel ended 2.08 um from the SRAM and left one NW.b1
+marker along the SRAM's whole width (runs rebuild-2 and eco-3). The channels carry no placement blockage,
 because the detailed placer treats a partial blockage as a full one and then
 cannot legalize the channel registers.
 
@@ -461,7 +522,7 @@ cells were needed and one path between two control taps lost 0.31 ns to it
 (run ck-1). With shared cells, 53 cells were added, 14 of them in front of
 drivers, and the latest group mean is 1.719 ns (run ck-2).
 
-The tree is balanced on a Metal5 estimate, while the routed leaf nets run on
+The tree is balanced on the clock-rule estimate, while the routed leaf nets run on
 the lower layers and around the SRAMs. The global-route stage therefore
 measures the groups again on the global routes (see `Routing`_).
 
@@ -496,6 +557,13 @@ route of route-2, before any repair). Before each detailed route,
 ``shrink_clock_pin_guides`` (``flow/lib/clock_guides.tcl``) therefore cuts the
 guides of every rule-carrying net below Metal4 down to 1 um around each pin,
 so the only path left from a pin is the via stack up to Metal4.
+
+That took the count to 359 (run rebuild-2), a median of 2.9 um past the 2 um
+pin allowance, mostly beside clock cells that abut other cells. From run
+rebuild-3 on, ``pad_clock_rule_cells`` (``flow/akita_cca/clock.tcl``) keeps
+two sites free on each side of every cell on a rule-carrying net, set before
+each legalization of the tree, global-route and ECO stages, since the padding
+lives only in the session.
 
 SRAM clock
 ~~~~~~~~~~
@@ -546,8 +614,8 @@ Timing repair
 
 After the tree, ``cts.tcl`` sets ``clock_tree_built`` and reads the
 constraints again, so that the port budgets count from the mean arrival of the
-built tree, as sign-off's do. It keeps the clock wire estimate of Metal5,
-since the upper nets are routed there at double width, and then repairs setup
+built tree, as sign-off's do. Clock wires keep the clock-rule nets' fitted
+values (see `Wire estimates`_), and it then repairs setup
 and hold with propagated clocks at the slow and the fast corner together. The
 hold margin is 0.05 ns.
 
@@ -728,7 +796,9 @@ second the first round's database and its extraction. Each round reads the
 constraints again, so that the port budgets follow the extracted tree, and
 takes the fill out. The first round repairs slew and capacitance in the
 functional mode with a margin of 10%. Both rounds then repair setup with a
-margin of 0.05 ns, and hold with a margin of 0.08 ns in both the functional
+margin of 0.25 ns, because the nets that repair makes have no parasitics until
+they are routed and extracted (run eco-3 read +0.050 ns before its reroute and
+-0.222 ns on the extraction after it), and hold with a margin of 0.08 ns in both the functional
 and the shift mode (scan enable and test mode held high), because the scan
 data pins have no hold check while scan enable is held low. They recover setup
 by resizing only, and put diodes on the nets that break the antenna rule.
@@ -810,7 +880,7 @@ for each and exits with an error on any ``FAIL``.
      - order and orientation north to south as planned, 75 um channel in
        each pair, 3.78 um between the backs of neighbouring pairs
    * - Keep-outs
-     - no cell inside 5 um (ends) or 1.89 um (long edges) of a macro
+     - no cell inside 5 um (ends) or 2.42 um (long edges) of a macro
    * - Pins
      - every signal pin on its interface's edge and on Metal1 to Metal5,
        west groups in order, gate commands north to south, Hall bits aligned
