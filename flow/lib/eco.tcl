@@ -60,6 +60,27 @@ proc snapshot {} {
     return $cells
 }
 
+# The global router sees the clock-rule nets without their rule. In an incremental session it dropped the rule of
+# a column spine net to relieve congestion (GRT-0273) and then stopped with a heap underflow on another net
+# (GRT-0183, run rebuild-3, inside the antenna repair). Those nets are routed whole by the detailed router, with the
+# rule put back first.
+proc lift_clock_rules {} {
+    set ::clock_rules [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL"} {
+            dict set ::clock_rules [$net getName] [list $net $rule]
+            $net setNonDefaultRule NULL
+        }
+    }
+}
+proc restore_clock_rules {} {
+    dict for {name entry} $::clock_rules {
+        lassign $entry net rule
+        $net setNonDefaultRule $rule
+    }
+}
+
 # Legalize only new and resized cells, take every wire off their nets, and route those nets again from scratch.
 # Every net with the clock rule is taken up and routed whole too: the router's partial reroute of such a net
 # left 91 of them open (runs route-2 and eco-1) and 121 in run eco-2, while the same nets came out whole from a
@@ -95,9 +116,9 @@ proc route_changes {before} {
         }
     }
     set ruled 0
-    foreach net [$block getNets] {
-        if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $nets [$net getName]]} {
-            dict set nets [$net getName] $net
+    dict for {name entry} $::clock_rules {
+        if {![dict exists $nets $name]} {
+            dict set nets $name [lindex $entry 0]
             incr ruled
         }
     }
@@ -109,10 +130,12 @@ proc route_changes {before} {
     puts "eco: $changed cells new or changed, [dict size $nets] nets to route again, $ruled of them only for the clock rule"
     if {!$changed} {
         global_route -end_incremental
+        restore_clock_rules
         puts "eco: no cell changed, nothing to route"
         return {0 0}
     }
     global_route -end_incremental
+    restore_clock_rules
     shrink_clock_pin_guides $::clock_pin_guide_margin
     detailed_route -output_drc $::build_dir/reports/eco_drc.rpt \
         -save_guide_updates -verbose 1
@@ -127,6 +150,7 @@ proc route_changes {before} {
 # clock-rule nets too: a trial round that left them in place opened 121 of them (run eco-2).
 remove_fillers
 set before [snapshot]
+lift_clock_rules
 global_route -start_incremental
 set_mode func
 if {$eco_round == 1} {
@@ -155,6 +179,7 @@ set antennas [ant::antenna_violation_count]
 while {$antennas && $rounds < 2} {
     incr rounds
     set before [snapshot]
+    lift_clock_rules
     global_route -start_incremental
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
     lassign [route_changes $before] more more_nets
