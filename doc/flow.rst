@@ -677,7 +677,10 @@ design. Otherwise it measures the clock groups on the global routes
 (``reports/clock_latency_routed.txt``). It then repairs slew, capacitance
 and timing on the global-route parasitics (``repair_design``, then
 ``repair_timing`` as after the tree) and routes the changed nets again
-incrementally. Setup repair can string dozens of ``rebuffer*`` cells in
+incrementally. Design repair runs with the test controls free: with
+``scan_en`` held at 0 it passed over the scan-enable tree, whose
+``sg13g2_buf_1`` fanout buffers, sized on the placement estimate, reached 2.2
+ns of slew on the routed layout of run rebuild-3. Setup repair can string dozens of ``rebuffer*`` cells in
 series on a side branch and then fail on the path it made (run grt-5), so
 ``flow/lib/buffer_chains.tcl`` removes every run of six or more such cells
 once the incremental session has ended, and a second session repairs design
@@ -794,8 +797,17 @@ The ECO stage (``eco.tcl``) runs in two rounds. The first reads the route
 stage's database and its SPEF of the slow, typical and fast corner, and the
 second the first round's database and its extraction. Each round reads the
 constraints again, so that the port budgets follow the extracted tree, and
-takes the fill out. The first round repairs slew and capacitance in the
-functional mode with a margin of 10%. Both rounds then repair setup with a
+takes the fill out. Each round first resizes for slew and capacitance
+(``upsize_slow_drivers``): the driver of every net with a pin over 0.72 ns
+(the limit less 10%) or over its capacitance limit takes the next size of its
+family, for up to four passes, with the test controls free, because sign-off
+counts the scan-enable tree in every mode. No buffer is inserted there:
+design repair in the ECO saw its new nets without parasitics and put
+``sg13g2_buf_1`` cells on nets that came out at 0.2 to 0.33 pF (runs
+rebuild-2 and rebuild-3, where one such buffer took setup from +0.064 ns to
+-1.334 ns). A resized driver keeps its net and the net's extracted
+parasitics; on the routed layout of rebuild-3 the passes took the slew
+misses from 149 to 1. Both rounds then repair setup with a
 margin of 0.25 ns, because the nets that repair makes have no parasitics until
 they are routed and extracted (run eco-3 read +0.050 ns before its reroute and
 -0.222 ns on the extraction after it), and hold with a margin of 0.08 ns in both the functional
@@ -816,7 +828,7 @@ parasitics that its own changes make stale. In run rebuild-2, which had the
 first round only, the round read +0.041 ns of setup before its reroute, and
 the final extraction read -1.380 ns: design repair had seen its new nets
 without parasitics and put ``sg13g2_buf_1`` cells on nets that came out at 0.2
-pF. The second round therefore does no design repair. A trial of it on the
+pF. A trial of the second round on the
 final database of rebuild-2 (run eco-2) that left the clock-rule nets in place
 changed 87 cells and routed 178 nets again in 36 minutes, and sign-off then
 found setup met in every mode and corner, but 121 clock-rule nets open. The

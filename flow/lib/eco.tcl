@@ -142,20 +142,80 @@ proc route_changes {before} {
     return [list $changed [dict size $nets]]
 }
 
-# Repair slew and capacitance in the first round, then setup in the functional mode, and hold in both modes at
-# every corner. Hold repair in the functional mode alone left the scan data pins at -0.087 ns at the fast corner
+# Electrical repair by resizing only: the driver of each net with a pin over the slew limit less a margin, or over
+# its capacitance limit, takes the next size of its family, for a few rounds. Design repair here inserted buffers
+# whose new nets it saw without parasitics, and put sg13g2_buf_1 cells on nets that came out at 0.2 to 0.33 pF
+# (runs rebuild-2 and rebuild-3); a resized driver keeps its net and that net's extracted parasitics. Pins are
+# judged with the test controls free, since sign-off counts the scan-enable tree in every mode and case analysis
+# would hide it. The report lists each round's pins.
+proc upsize_slow_drivers {slew_limit margin rounds report} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    unset_case_analysis [get_ports test_mode]
+    unset_case_analysis [get_ports scan_en]
+    set_max_transition [expr {$slew_limit * (1.0 - $margin)}] [current_design]
+    set total 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        report_check_types -max_slew -max_capacitance -violators > $report
+        set file [open $report]
+        set lines [split [read $file] \n]
+        close $file
+        set drivers [dict create]
+        set pins 0
+        foreach line $lines {
+            if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+            incr pins
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+            if {![llength $pin]} {
+                set port [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
+                if {[llength $port]} continue
+                error "eco: no pin $name in the slew report"
+            }
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {$net eq "NULL"} continue
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL"} {
+                dict set drivers [[$driver getInst] getName] [$driver getInst]
+            }
+        }
+        set resized 0
+        dict for {name inst} $drivers {
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} continue
+            set next {}
+            foreach candidate {2 4 8 16} {
+                set candidate_name ${family}_$candidate
+                if {$candidate > $size && [$db findMaster $candidate_name] ne "NULL" && $candidate_name ni $::dont_use} {
+                    set next $candidate_name
+                    break
+                }
+            }
+            if {$next ne {}} {
+                $inst swapMaster [$db findMaster $next]
+                incr resized
+            }
+        }
+        puts "eco: electrical round $round, $pins pins over [format %.2f [expr {$slew_limit * (1.0 - $margin)}]] ns or their capacitance, [dict size $drivers] drivers, $resized resized"
+        incr total $resized
+        if {!$resized} break
+    }
+    set_max_transition $slew_limit [current_design]
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    return $total
+}
+
+# Each round resizes for slew and capacitance, then repairs setup in the functional mode, and hold in both modes
+# at every corner. Hold repair in the functional mode alone left the scan data pins at -0.087 ns at the fast corner
 # (run full-1), because the scan enable held low turns off their checks.
-# The second round repairs timing on the first round's extraction, with no design repair: design repair saw its
-# new nets without parasitics and put sg13g2_buf_1 cells on nets of 0.2 pF (run rebuild-2). It takes up the
-# clock-rule nets too: a trial round that left them in place opened 121 of them (run eco-2).
+# The second round repairs on the first round's extraction, which sees the first round's changes with their wires.
+# It takes up the clock-rule nets too: a trial round that left them in place opened 121 of them (run eco-2).
 remove_fillers
 set before [snapshot]
 lift_clock_rules
 global_route -start_incremental
 set_mode func
-if {$eco_round == 1} {
-    repair_design -slew_margin 10 -cap_margin 10
-}
+upsize_slow_drivers 0.8 0.1 4 $build_dir/reports/eco_${eco_round}_electrical.rpt
 # The nets that repair makes have no parasitics until they are routed and extracted: in run eco-3, setup read
 # +0.050 ns before routing and -0.222 ns on the extraction, so setup is repaired with that much to spare.
 repair_timing -setup -setup_margin 0.25 -repair_tns 100

@@ -62,11 +62,20 @@ report_slack "global routing"
 source flow/lib/clock_latency.tcl
 file rename -force $build_dir/reports/clock_latency.txt $build_dir/reports/clock_latency_routed.txt
 
-# Repair slew, capacitance and timing on the global routes, in the functional state as after the tree, and
-# route the changed nets again
+# Repair slew and capacitance with the test controls free, since design repair passes over nets that case
+# analysis holds constant: the scan-enable tree, built of sg13g2_buf_1 fanout buffers on the placement estimate,
+# reached 2.2 ns of slew on the routed layout of run rebuild-3, where sign-off's electrical check counts it in
+# every mode. Then repair timing in the functional state as after the tree, and route the changed nets again.
+proc repair_design_free {} {
+    unset_case_analysis [get_ports test_mode]
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 20 -cap_margin 20
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+}
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_design_free
 detailed_placement
 global_route -end_incremental
 progress "design repair on the global routes"
@@ -88,7 +97,7 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 if {[remove_buffer_chains 6]} {
     estimate_parasitics -global_routing
     global_route -start_incremental
-    repair_design -slew_margin 20 -cap_margin 20
+    repair_design_free
     repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
     repair_timing -hold -hold_margin 0.05
     detailed_placement
