@@ -559,11 +559,21 @@ guides of every rule-carrying net below Metal4 down to 1 um around each pin,
 so the only path left from a pin is the via stack up to Metal4.
 
 That took the count to 359 (run rebuild-2), a median of 2.9 um past the 2 um
-pin allowance, mostly beside clock cells that abut other cells. From run
-rebuild-3 on, ``pad_clock_rule_cells`` (``flow/akita_cca/clock.tcl``) keeps
-two sites free on each side of every cell on a rule-carrying net, set before
-each legalization of the tree, global-route and ECO stages, since the padding
-lives only in the session.
+pin allowance. Run rebuild-3 kept two sites free on each side of every cell
+on a rule-carrying net, in case neighbours blocked the via stacks: its routed
+layout still had 340 such segments, and the padding, which lives only in an
+OpenROAD session, failed ``check_placement`` in the ECO after cells of earlier
+stages had come to stand within it. It was taken out again. The segments left
+are mostly direct Metal2 and Metal3 joins between clock cells a few rows
+apart, which the detailed router takes off their guides.
+
+The global router sees the rule-carrying nets without their rule in every
+incremental session (``lift_clock_rules`` and ``restore_clock_rules`` in
+``flow/akita_cca/clock.tcl``). With the rule it dropped the rule of a
+congested net (GRT-0273) and then stopped with a heap underflow (GRT-0183):
+in run rebuild-3 inside the ECO's antenna repair, and in run rebuild-4 in the
+global-route stage's timing repair. The first global route keeps the rule,
+and the rule is back before any detailed route.
 
 SRAM clock
 ~~~~~~~~~~

@@ -8,20 +8,25 @@ set clock_domains {
 
 # Clock wires are estimated with the clock-rule nets' fitted parasitics (flow/lib/parasitics.tcl)
 
-# Keep two sites free on each side of every cell on a clock-rule net, so that the double-width via stacks at its
-# pins find room. With neighbours abutted, the detailed router left 343 short Metal2 and Metal3 jogs of such nets
-# beside their cells, a median of 2.9 um past the 2 um pin allowance (own clock_trunk, run rebuild-2).
-# Padding lives only in the session, so each stage that legalizes sets it again.
-proc pad_clock_rule_cells {} {
-    set names [dict create]
+
+# The global router sees the clock-rule nets without their rule in incremental sessions. With the rule it dropped
+# the rule of a congested net (GRT-0273) and then stopped with a heap underflow (GRT-0183): in run rebuild-3 in the
+# ECO's antenna repair, on mem_rdata[157], and in run rebuild-4 in the global-route stage's timing repair, on the
+# delay net that it had dropped. The first global route keeps the rule, and the detailed router routes every such
+# net with it, since the rule goes back before the session ends.
+proc lift_clock_rules {} {
+    set ::clock_rules [dict create]
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net getNonDefaultRule] eq "NULL"} continue
-        foreach iterm [$net getITerms] {
-            dict set names [[$iterm getInst] getName] 1
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL"} {
+            dict set ::clock_rules [$net getName] [list $net $rule]
+            $net setNonDefaultRule NULL
         }
     }
-    if {[dict size $names]} {
-        set_placement_padding -instances [get_cells [dict keys $names]] -left 2 -right 2
+}
+proc restore_clock_rules {} {
+    dict for {name entry} $::clock_rules {
+        lassign $entry net rule
+        $net setNonDefaultRule $rule
     }
-    puts "clock: 2 sites of padding on each side of [dict size $names] cells on clock-rule nets"
 }

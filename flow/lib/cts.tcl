@@ -92,8 +92,7 @@ foreach net [$block getNets] {
 }
 puts "clock: rule clock_trunk ($rule_width um wide, $rule_spacing um apart) on $trunk_nets nets above the leaf level"
 
-# Legalize the tree and the moved clock gates, with room beside the clock-rule cells
-pad_clock_rule_cells
+# Legalize the tree and the moved clock gates
 detailed_placement
 progress "tree legalized"
 write_db $build_dir/5_1_tree.odb

@@ -25,7 +25,6 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 source flow/lib/clock_guides.tcl
 source flow/akita_cca/clock.tcl
-pad_clock_rule_cells
 
 # Hold the test controls as each sign-off mode does
 proc set_mode {mode} {
@@ -58,27 +57,6 @@ proc snapshot {} {
         dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
     return $cells
-}
-
-# The global router sees the clock-rule nets without their rule. In an incremental session it dropped the rule of
-# a column spine net to relieve congestion (GRT-0273) and then stopped with a heap underflow on another net
-# (GRT-0183, run rebuild-3, inside the antenna repair). Those nets are routed whole by the detailed router, with the
-# rule put back first.
-proc lift_clock_rules {} {
-    set ::clock_rules [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        set rule [$net getNonDefaultRule]
-        if {$rule ne "NULL"} {
-            dict set ::clock_rules [$net getName] [list $net $rule]
-            $net setNonDefaultRule NULL
-        }
-    }
-}
-proc restore_clock_rules {} {
-    dict for {name entry} $::clock_rules {
-        lassign $entry net rule
-        $net setNonDefaultRule $rule
-    }
 }
 
 # Legalize only new and resized cells, take every wire off their nets, and route those nets again from scratch.

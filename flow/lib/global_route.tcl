@@ -8,7 +8,6 @@ set ::clock_tree_built 1
 source flow/lib/constraints.tcl
 source flow/akita_cca/clock.tcl
 set_propagated_clock [all_clocks]
-pad_clock_rule_cells
 
 # Keep signals off Metal1, and clock nets above the leaf level on Metal4 and Metal5.
 # The global router applies the clock range only to clock nets that drive no register or SRAM.
@@ -74,10 +73,12 @@ proc repair_design_free {} {
     set_case_analysis 0 [get_ports scan_en]
 }
 estimate_parasitics -global_routing
+lift_clock_rules
 global_route -start_incremental
 repair_design_free
 detailed_placement
 global_route -end_incremental
+restore_clock_rules
 progress "design repair on the global routes"
 report_slack "design repair"
 # Setup is repaired with a margin for what the estimate misses against extraction. Run rebuild-2 lost 0.68 ns from
@@ -86,22 +87,26 @@ report_slack "design repair"
 # the global routes.
 set grt_setup_margin 0.1
 estimate_parasitics -global_routing
+lift_clock_rules
 global_route -start_incremental
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+restore_clock_rules
 
 # Take out any chain of rebuffer cells that setup repair strung on a side path, and repair again.
 # Removed inside the incremental session, the chain's routes broke the router's usage counts (GRT-0229).
 if {[remove_buffer_chains 6]} {
     estimate_parasitics -global_routing
+    lift_clock_rules
     global_route -start_incremental
     repair_design_free
     repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
     repair_timing -hold -hold_margin 0.05
     detailed_placement
     global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+    restore_clock_rules
     if {[remove_buffer_chains 6 0]} {
         error "global route: setup repair strung a rebuffer chain again"
     }
@@ -110,7 +115,9 @@ progress "timing repair on the global routes"
 report_slack "timing repair"
 
 # Protect long nets with diodes, then fill the rows without decap cells
+lift_clock_rules
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+restore_clock_rules
 progress "antenna repair"
 report_slack "antenna repair"
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
