@@ -234,3 +234,12 @@ stage did not produce the figure.
      - 0
      - sign-off 0 open nets
      - 84,312 / 60.6%
+   * - `rebuild-3 <rebuild_03_fitted_parasitics.rst>`_
+     - clean clone of 6a43516 (fitted wire estimates), ECO at 5dcb01f
+     - routed layout; ECO round 1; round 2 stopped in check_placement
+     - +0.064 routed, -1.334 after ECO round 1 (flow extraction)
+     - 0 routed, -36.97 after ECO round 1
+     - +0.029 fast routed
+     - 0
+     - 0 router markers
+     - 84,491 / 60.7%
