@@ -194,6 +194,10 @@ lift_clock_rules
 global_route -start_incremental
 set_mode func
 upsize_slow_drivers 0.8 0.1 4 $build_dir/reports/eco_${eco_round}_electrical.rpt
+# Route the resized drivers' nets globally before timing repair, which builds its buffer trees from the global
+# routes: without it, a trial on rebuild-3's routed layout stopped with RSZ-0074 on a resized driver's net
+global_route -end_incremental
+global_route -start_incremental
 # The nets that repair makes have no parasitics until they are routed and extracted: in run eco-3, setup read
 # +0.050 ns before routing and -0.222 ns on the extraction, so setup is repaired with that much to spare.
 repair_timing -setup -setup_margin 0.25 -repair_tns 100
