@@ -72,6 +72,13 @@ clock port. The same allowance applies to the width rule. The width limit is
 twice the technology LEF's ``WIDTH`` of the layer (0.4 um on Metal4 and
 Metal5).
 
+The walk follows STA's nets, and STA may name a net by a hierarchical alias
+(``u_pwm.g_group[0].u_group.shadow_clk``) that the flat layout database does
+not hold. Up to run rebuild-2 the script looked each net up by that name and
+reported 17 gated clock nets as missing; it now keeps the database object of
+each net (``sta::sta_to_db_net``), so those nets are measured too (checked on
+eco-3's final layout: the 17 lines are gone, 343 segments remain).
+
 .. code-block:: sh
 
    scripts/own/clock_trunk.tcl db=FINAL.odb sdc=constraints/akita_cca_func.sdc \
