@@ -197,8 +197,11 @@ shift through the tree of run ck-1. Runs are named as in the run table.
        between taps see skew that repair must pay for.
      - medium
      - Not yet fixed: the means spread 1.730 to 1.876 ns on the global
-       routes of run ck-2. A balance on global-route parasitics inside the
-       tree stage is the planned fix.
+       routes of run ck-2, and 2.014 to 2.260 ns on those of rebuild-4,
+       where the tree is balanced on the fitted clock-wire estimate. The
+       routed layout of rebuild-4 met setup (+0.133 ns on the flow's
+       extraction) with that spread. A balance on global-route parasitics
+       inside the tree stage is the planned fix.
      - open
    * - K4
      - Per-tap delay cells lie below the branch point of paths between taps,
