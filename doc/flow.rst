@@ -817,7 +817,10 @@ design repair in the ECO saw its new nets without parasitics and put
 rebuild-2 and rebuild-3, where one such buffer took setup from +0.064 ns to
 -1.334 ns). A resized driver keeps its net and the net's extracted
 parasitics; on the routed layout of rebuild-3 the passes took the slew
-misses from 149 to 1. Both rounds then repair setup with a
+misses from 149 to 1. The resized drivers' nets are then routed globally
+again, because timing repair builds its buffer trees from the global routes
+and stopped with RSZ-0074 on a resized driver's net in a trial without it.
+Both rounds then repair setup with a
 margin of 0.25 ns, because the nets that repair makes have no parasitics until
 they are routed and extracted (run eco-3 read +0.050 ns before its reroute and
 -0.222 ns on the extraction after it), and hold with a margin of 0.08 ns in both the functional

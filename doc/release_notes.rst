@@ -2,14 +2,15 @@ Release notes
 =============
 
 Release 1.0 of ``akita_cca`` is **not signed off**. Its views come from run
-rebuild-2, a clean ``make signoff``, whose verdict is::
+rebuild-4, a clean ``make signoff``, whose verdict is::
 
-    SIGNOFF FAIL akita_cca (not signed off): 22 passed; failed: routing, lvs, parasitics, record;
-    open: drc, slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF FAIL akita_cca (not signed off): 25 passed; failed: drc, slack; open: electrical;
+    not applicable: lock, frozen, rebuilt, levels, faults, record
 
-routing, lvs, parasitics and record failed there only on pending rows with
-nothing left under them, which this release removes. The items below stay
-open.
+drc and slack failed there only on pending rows of rebuild-2 with nothing
+left under them: the run found no DRC marker, and setup (+0.248 ns) and hold
+(+0.096 ns) are met in every mode and corner. This release removes those
+rows. The items below stay open.
 
 Release
 -------
@@ -23,14 +24,13 @@ Release
      - 1.0
    * - RTL
      - frozen at commit 26c7892
-   * - Layout
-     - run rebuild-2, flow of commit f7105e3, on a clean clone
-   * - Hand-off views and checks
-     - commit 5b6dd10 (``make handoff``, ``make signoff SIGNOFF_ARGS=--record``)
+   * - Layout and hand-off views
+     - run rebuild-4, flow of commit 16877d5, on a clean clone
+       (``make signoff SIGNOFF_ARGS=--record``, which builds the views)
    * - Release commit
      - the commit that adds these notes
    * - Figures
-     - runs/signoff.csv, runs/rebuild_02_make_signoff.rst
+     - runs/signoff.csv, runs/rebuild_04_make_signoff.rst
 
 Views
 -----
@@ -48,70 +48,70 @@ view and how it was read back.
      - Bytes
      - SHA-256 (first 16 digits)
    * - ``akita_cca.gds``
-     - 98,224,852
-     - ``72b3f4b8c6682b76``
+     - 97,858,998
+     - ``519accc662943218``
    * - ``akita_cca.lef``
      - 153,960
-     - ``6370f97d97485e30``
+     - ``607b34b9216198b6``
    * - ``akita_cca.v``
-     - 10,267,495
-     - ``b6918f0e428d7fdd``
+     - 10,298,971
+     - ``d7c4777093f7a934``
    * - ``akita_cca_fast_1p32V_m40C.spef``
-     - 92,328,704
-     - ``221377e4a45f2b15``
+     - 91,923,946
+     - ``c23f4a257d3d1460``
    * - ``akita_cca_fast_1p32V_m40C_early.lib``
-     - 638,294
-     - ``11b8b74a5867e31a``
+     - 638,285
+     - ``416307665735683f``
    * - ``akita_cca_fast_1p32V_m40C_late.lib``
-     - 638,293
-     - ``0d7be53888dea131``
+     - 638,284
+     - ``5c86dd60080ba28b``
    * - ``akita_cca_figures.txt``
-     - 6,511
-     - ``85626eb8600dd189``
+     - 6,453
+     - ``ccfc98781add1bdc``
    * - ``akita_cca_func_fast_1p32V_m40C.sdc``
      - 5,201
-     - ``f5138a059fe208b6``
+     - ``aa74d2c07959299b``
    * - ``akita_cca_func_slow_1p08V_125C.sdc``
      - 5,202
-     - ``5df8d2a433adf04f``
+     - ``02b2bdef670b4d48``
    * - ``akita_cca_func_typ_1p20V_25C.sdc``
      - 5,199
-     - ``55f894c7b82123ec``
+     - ``5c16cdf91f960ef5``
    * - ``akita_cca_pg.v``
-     - 19,827,947
-     - ``fa2115d10614c6d7``
+     - 19,824,806
+     - ``cc0e3fada029ecf1``
    * - ``akita_cca_pins.csv``
      - 58,513
      - ``47bbb88c4c037d6c``
    * - ``akita_cca_shift_fast_1p32V_m40C.sdc``
      - 5,186
-     - ``45835966a72523d1``
+     - ``fb93952de4e6497d``
    * - ``akita_cca_shift_slow_1p08V_125C.sdc``
      - 5,186
-     - ``ba3ac3d19bb569b8``
+     - ``1375544a904cf0b0``
    * - ``akita_cca_shift_typ_1p20V_25C.sdc``
      - 5,184
-     - ``58de658f2623b1b6``
+     - ``f1347b23dedccd9f``
    * - ``akita_cca_slow_1p08V_125C.spef``
-     - 92,243,735
-     - ``b1bf8019fa99b5e2``
+     - 91,839,119
+     - ``ff135a9913afbf33``
    * - ``akita_cca_slow_1p08V_125C_early.lib``
-     - 638,323
-     - ``fb8543dff43919b7``
-   * - ``akita_cca_slow_1p08V_125C_late.lib``
-     - 638,322
-     - ``2abaebd15a4bb7fc``
-   * - ``akita_cca_typ_1p20V_25C.spef``
-     - 92,259,808
-     - ``da3eb7645495f0e1``
-   * - ``akita_cca_typ_1p20V_25C_early.lib``
      - 638,310
-     - ``a00ef85395f9e56b``
-   * - ``akita_cca_typ_1p20V_25C_late.lib``
+     - ``3875fba5ab5c3695``
+   * - ``akita_cca_slow_1p08V_125C_late.lib``
      - 638,309
-     - ``9ebd9f8a1170ecef``
+     - ``d0ce9173bdb670f7``
+   * - ``akita_cca_typ_1p20V_25C.spef``
+     - 91,855,323
+     - ``43324dfb7e34f291``
+   * - ``akita_cca_typ_1p20V_25C_early.lib``
+     - 638,298
+     - ``7aa6e5113bb8ca90``
+   * - ``akita_cca_typ_1p20V_25C_late.lib``
+     - 638,297
+     - ``d17952fe5e33c4ee``
 
-The own check ``handoff_views`` read the views back on rebuild-2 and passed:
+The own check ``handoff_views`` read the views back on rebuild-4 and passed:
 every LEF pin equals the GDS and the pin table, both netlists read and link,
 and the timing models' port slacks agree with flat timing within 30 ps at
 every corner in both modes.
@@ -123,33 +123,27 @@ Open items
    :header-rows: 1
 
    * - Item
-     - Figure (run rebuild-2)
+     - Figure (run rebuild-4)
      - Cause and next step
-   * - Setup, slow corner
-     - -1.228 ns, 241 of 19,539 endpoints
-     - The ECO's design repair put ``sg13g2_buf_1`` cells on nets it saw
-       without parasitics, and the control spines share only the root. A
-       second ECO round met setup at sign-off in trial eco-2; the committed
-       round also routes the clock-rule nets whole (run eco-3).
    * - Slew over 0.8 ns
-     - 244 pins at the slow corner, 90 typical; 2 pins over capacitance
-     - Long nets across the SRAM column driven by small buffers; to be
-       bounded in design repair with margins that hold after routing.
-   * - DRC
-     - 1 NW.b1 marker at (1114.64, 776.02) um
-     - A cell in the top row of an SRAM channel, next to the SRAM edge;
-       the channel halo must keep N-wells 1.8 um apart.
+     - 7 pins at the slow corner (worst ``_211975_/A1``, 1.239 ns), 3 at
+       the typical and 3 at the fast corner; no capacitance miss
+     - Two long nets need a repeater: one driven by the repair buffer
+       ``wire38144``, already ``sg13g2_buf_16``, around the SRAM column,
+       and ``mem_rdata[164]`` from a read-data flop at its largest size.
+       The ECO only resizes. Bounding the wire length in design repair at
+       global routing is the next step.
    * - Own ``clock_trunk``
-     - 359 segments off Metal4 and Metal5 (1,571 um against 94,447 um)
-     - The detailed router still leaves the cut pin guides in places.
+     - 344 segments of clock-rule nets off Metal4 and Metal5 beyond 2 um
+       of a pin
+     - Mostly direct Metal2 and Metal3 joins between clock cells a few
+       rows apart, off their guides. Three fixes (layer range and rule,
+       guides cut to via stacks, padding) left the class in place.
 
-The release bars (``signoff run --release``) were run once on rebuild-2's
+The release bars (``signoff run --release``) were last run on rebuild-2's
 layout, at commit 576185b::
 
     SIGNOFF FAIL akita_cca (not signed off): 26 passed; failed: drc, slack, electrical, faults;
     not applicable: lock, frozen, rebuilt, levels
 
-The faults check caught five of the six planted faults. The clock-slew
-fault weakened a root buffer that the repeated trunk no longer loads, so it
-was replaced by one that weakens the first trunk repeater (see
-doc/own_checks.rst). runs/rebuild_02_make_signoff.rst has the details.
+They have not yet been run on rebuild-4's layout.

@@ -1,5 +1,5 @@
 rebuild-3: make signoff from a clean checkout with wire estimates fitted to extraction
-====================================================================================
+======================================================================================
 
 ``make signoff SIGNOFF_ARGS=--record`` ran on a fresh clone of commit
 6a43516 with an empty build folder and an empty HOME, starting at 01:31:15.

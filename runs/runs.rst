@@ -243,3 +243,12 @@ stage did not produce the figure.
      - 0
      - 0 router markers
      - 84,491 / 60.7%
+   * - `rebuild-4 <rebuild_04_make_signoff.rst>`_
+     - clean clone of b9ef15d, flow 47baaff from placement, ECO 16877d5, make signoff with --record
+     - GDS, hand-off views, whole sign-off run and own checks
+     - +0.248 (sign-off)
+     - 0 (sign-off)
+     - +0.096 fast (sign-off)
+     - 0
+     - 0 router markers; sign-off 0 open nets, 0 DRC markers
+     - 84,983 / 60.9%

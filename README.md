@@ -1,10 +1,10 @@
 # Akita-CCA
 
-**Release 1.0 is not signed off.** The reported run, rebuild-2 (a clean
-`make signoff`), passes 22 sign-off checks with no open net and hold met
-in every mode and corner, but setup at the slow corner (-1.228 ns), slew
-on 244 pins, one NW.b1 marker and the own clock-trunk layer check are
-still open. signoff/pending lists each with its figure and cause.
+**Release 1.0 is not signed off.** The reported run, rebuild-4 (a clean
+`make signoff`), meets setup and hold in every mode and corner at
+sign-off and has no DRC marker and no open net, but 7 pins over the 0.8 ns
+slew limit and the own clock-trunk layer check are still open. signoff/pending lists
+each with its figure and cause.
 
 Akita-CCA is the coil current control array of a planar-motor amplifier
 controller. One block drives one 8x8 coil tile: every 12.5 us it takes 64
@@ -19,8 +19,8 @@ continuous-duty grade, as one flat level with eight 64x64 SRAMs.
 
 ![Final layout](runs/layout.png)
 
-The picture shows the final layout of run rebuild-2 (frozen RTL of commit
-26c7892, flow of commit f7105e3), drawn from its GDS: standard cells in
+The picture shows the final layout of run rebuild-4 (frozen RTL of commit
+26c7892, flow of commit 16877d5), drawn from its GDS: standard cells in
 grey, the eight SRAMs in blue, the TopMetal1 supply straps in light yellow
 and the double-width clock wires in red. The control band is in the west,
 the column of SRAM pairs from the south edge with the estimator north of it,
@@ -37,10 +37,10 @@ the core 2,012.16 x 1,428.84 um, at 51.92% utilization.
 
 ## Targets and results
 
-Figures are from rebuild-2: `make signoff SIGNOFF_ARGS=--record` on a clean
-clone, with the layout built by the flow of commit f7105e3 and the hand-off
-views and checks of commit 5b6dd10 (runs/rebuild_02_make_signoff.rst). Its
-figures are in runs/signoff.csv.
+Figures are from rebuild-4: `make signoff SIGNOFF_ARGS=--record` on a clean
+clone with an empty build folder and an empty HOME, whose layout and views
+were made by the flow of commit 16877d5 (runs/rebuild_04_make_signoff.rst).
+Its sign-off figures are in runs/signoff.csv.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
@@ -51,64 +51,78 @@ figures are in runs/signoff.csv.
 | Mutants caught | 26 of 30, and 14 of 20 in control | 100% and 100% | sign-off `mutants` |
 | Bench on the synthesized and final netlists | all pass | 20 of 20 | sign-off `gatesim` |
 | Final netlist equal to the synthesized one and to the RTL | proved | pass | sign-off `equiv`, `rtl` |
-| Cells | locked ceiling 66,000 | 62,433 logic cells, 84,617 placed with tree, repair and port buffers | sign-off `size` |
+| Cells | locked ceiling 66,000 | 62,433 logic cells, 84,983 placed with tree, repair and port buffers | sign-off `size` |
 | Die area | 2,980,000 to 2,981,500 um2 | 2,980,725 um2 | sign-off `goals` |
-| Utilization, cells after scan plus SRAMs over the core | 52% | 51.92% (60.6% on the final layout) | own `floorplan_figures` |
-| Setup, every mode and corner | no negative slack | -1.228 ns at the slow corner, functional mode (241 endpoints); met elsewhere | sign-off `slack` (open) |
-| Hold, every mode and corner | no negative slack | +0.066 ns (fast corner) | sign-off `slack` |
-| Slew and capacitance | 0.8 ns, Liberty capacitance | 244 pins over 0.8 ns slow, 90 typical; 2 pins over capacitance | sign-off `electrical` (open) |
+| Utilization, cells after scan plus SRAMs over the core | 52% | 51.92% (60.9% on the final layout) | own `floorplan_figures` |
+| Setup, every mode and corner | no negative slack | +0.248 ns at the slow corner, functional mode; met in every mode and corner | sign-off `slack` |
+| Hold, every mode and corner | no negative slack | +0.096 ns (fast corner) | sign-off `slack` |
+| Slew and capacitance | 0.8 ns, Liberty capacitance | 7 pins over 0.8 ns slow (worst 1.239 ns), 3 typical, 3 fast; none over capacitance | sign-off `electrical` (open) |
 | Fanout and port buffers | 8 loads, every port buffered | pass | sign-off `electrical` |
 | Routing, LVS, parasitics | no open or short | pass | sign-off `routing`, `lvs`, `parasitics` |
-| DRC | clean | 1 NW.b1 marker | sign-off `drc` (open) |
-| Antennas, IR drop, power | clean, drop within 2% | pass; 0.44% drop; 93.4 mW on the workload, typical corner | sign-off `antenna`, `ir`, `power` |
-| Clock skew at the ports, register clock slew at typical | 0.5 ns, 150 ps | pass; 74 ps | sign-off `clocks` |
-| Clock tree slew, every pin, mode and corner | at most 0.4 ns | 0.202 ns at the slow corner | own `clock_slew` |
-| Clock nets above the leaf level on Metal4 and Metal5 at double width | every net | 359 segments on Metal2 and Metal3 (1,571 um against 94,447 um on Metal4 and Metal5) | own `clock_trunk` (open) |
+| DRC | clean | no marker | sign-off `drc` |
+| Antennas, IR drop, power | clean, drop within 2% | pass; 0.39% drop; 92.8 mW on the workload, typical corner | sign-off `antenna`, `ir`, `power` |
+| Clock skew at the ports, register clock slew at typical | 0.5 ns, 150 ps | pass; 0.138 ns; 104 ps | sign-off `clocks` |
+| Clock tree slew, every pin, mode and corner | at most 0.4 ns | pass | own `clock_slew` |
+| Clock nets above the leaf level on Metal4 and Metal5 at double width | every net | 344 segments on Metal2 and Metal3 beyond 2 um of a pin | own `clock_trunk` (open) |
 | Scan shift through all eight chains, four-state reset, no TopMetal2 | pass | pass (chains of 1,339 to 1,340 flops and 96) | own `scan_shift`, `four_state`, `topmetal2` |
-| Hand-off views read back at an integrating level | agree within 30 ps | pass, 762 of 762 pins, worst difference 18 ps | own `handoff_views` |
+| Hand-off views read back at an integrating level | agree within 30 ps | pass, 762 of 762 pins, worst difference 14 ps | own `handoff_views` |
 
 ## Status
 
-The clock tree was rebuilt since the first full pass (full-1): the trunk
-and spines are repeated every 450 um, no clock net drives more than 8
-loads, shared delay sits in front of the spine drivers, and the pin guides
-of the clock-rule nets are cut to via stacks. Its slew now passes (0.202 ns
-worst), and the ECO routes the clock-rule nets whole, so no net is open. The
-SRAM pairs stand one row apart, every port is buffered, and the router keeps
-signals off Metal1, which removed the M1.e marker.
+The verdict of rebuild-4 is
+
+    SIGNOFF FAIL akita_cca (not signed off): 25 passed; failed: drc, slack; open: electrical;
+    not applicable: lock, frozen, rebuilt, levels, faults, record
+
+drc and slack failed there only because pending rows of rebuild-2 (the NW.b1
+marker and the setup miss) had nothing left under them; the run found no
+DRC marker and met setup and hold everywhere, and those rows are removed.
+electrical stays open under its pending row.
+
+Closed since rebuild-2:
+
+- Setup. The wire estimates of placement and global routing are now fitted
+  to the extraction (Metal5 had been estimated at half its capacitance), so
+  the routed layout meets setup before any ECO, and the ECO resizes drivers
+  instead of inserting buffers that it saw without parasitics. Sign-off
+  setup went from -1.228 ns (rebuild-2) to +0.248 ns (rebuild-4).
+- The NW.b1 marker. The SRAM keep-out along the long edges is 2.42 um, so
+  no row's N-well comes within 1.8 um of an SRAM's. Sign-off's drc finds no marker on rebuild-4.
+- Most of the slew misses. Design repair at global routing now sees the
+  scan-enable tree, which case analysis had hidden from it, and the ECO
+  resizes the drivers of slow nets: 244 pins over the limit on rebuild-2,
+  7 on rebuild-4.
 
 Open, with the cause and the next step:
 
-- Setup at the slow corner, -1.228 ns. The ECO's design repair put
-  `sg13g2_buf_1` cells on nets that it saw without parasitics, and the
-  control spines share only the root, so the derate acts on about 1.8 ns of
-  tree on each side of a path between them. The ECO now has a second round
-  that repairs timing on the first round's extraction without design repair
-  and routes the clock-rule nets whole. Run by hand on rebuild-2's final
-  database (eco-3), it left one endpoint at -0.092 ns, with routing, lvs and
-  parasitics passing (runs/eco_02_second_round.rst). The two-round stage has
-  not yet run from a clean checkout. A tree driven from the die's centre,
-  with less padding, is the next structural step.
-- Slew on 244 pins (2.025 ns worst, a placement buffer and its diode).
-- One NW.b1 marker at the top row of an SRAM channel, next to the SRAM edge.
-- Own `clock_trunk`: 359 segments still leave Metal4 and Metal5.
+- Slew on 7 pins. Two long nets need a repeater that the ECO, which only
+  resizes, cannot give: one from a repair buffer that is already
+  `sg13g2_buf_16` and runs about 1,250 um around the SRAM column, and one
+  from an SRAM read-data flop at its largest size. Bounding the wire length
+  in design repair at global routing is the next step.
+- Own `clock_trunk`: 344 segments of clock-rule nets still leave Metal4 and
+  Metal5 beyond 2 um of a pin, mostly short Metal2 and Metal3 joins between
+  clock cells a few rows apart. Three different fixes have each left the
+  class in place, so it stays listed with its best figure and cause.
 
 ## Clean rebuild
 
-rebuild-2 ran `make signoff` on a fresh clone with an empty build folder
-and an empty HOME. The route stage was restarted once, after a fix of the
-clock pin guides (f7105e3) that changed no earlier stage, and the sign-off
-step ran at 5b6dd10, which changed only the hand-off scripts. Synthesis to
-global routing took 15 min, detailed routing 34 min, the ECO 109 min, the
-final stage and GDS 2 min, the hand-off views 6 min, `signoff run --record`
-37 min and the own checks about 15 min.
+rebuild-4 ran `make signoff` on a fresh clone of commit b9ef15d with an
+empty build folder and an empty HOME. Its global routing stopped once with
+GRT-0183; the fix (47baaff) was pulled into the clone and `make signoff`
+continued from placement, whose inputs had changed. Before the ECO started
+the clone was brought to 16877d5, which changes only the ECO script.
+Synthesis to the grid took 1 min, placement 6 min, the tree 2 min, global
+routing 9 min, detailed routing 37 min, the two ECO rounds 28 and 34 min,
+the final stage and GDS 2 min, the hand-off views 6 min, `signoff run
+--record` 40 min (drc 2,237 s) and the own checks about 15 min.
 
 ## Release 1.0
 
 doc/release_notes.rst names the release commit, the run, the views with
 their checksums (runs/handoff_manifest.txt) and every open item. The views
-come from rebuild-2, the run that the table reports, so that integration
-can start on them; the block is not signed off.
+come from rebuild-4, the run that the table reports; the block is not
+signed off.
 
 ## Running
 
