@@ -70,7 +70,7 @@ Stages
      - 40 min
      - see below; drc took 2,237 s
    * - Own checks
-     - about 15 min
+     - 6 min
      - see below
 
 Sign-off

@@ -115,7 +115,7 @@ the clone was brought to 16877d5, which changes only the ECO script.
 Synthesis to the grid took 1 min, placement 6 min, the tree 2 min, global
 routing 9 min, detailed routing 37 min, the two ECO rounds 28 and 34 min,
 the final stage and GDS 2 min, the hand-off views 6 min, `signoff run
---record` 40 min (drc 2,237 s) and the own checks about 15 min.
+--record` 40 min (drc 2,237 s) and the own checks 6 min.
 
 ## Release 1.0
 
