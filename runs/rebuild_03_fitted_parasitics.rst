@@ -109,3 +109,17 @@ Fixes carried into rebuild-4
   incremental session of the global-route stage and the ECO (5dcb01f,
   47baaff).
 - The padding is taken out (47baaff).
+
+Trial of the new ECO (eco-5)
+----------------------------
+
+The resize-only ECO was tried by hand on rebuild-3's routed layout before
+rebuild-4 reached its ECO. Its first attempt stopped in setup repair with
+RSZ-0074 (``Failed to build tree from global routes for pin
+'place21757/X'``), on a net whose driver the electrical passes had just
+resized. With the resized nets routed globally before timing repair
+(16877d5), both rounds ran through: 55, 13 and then no drivers resized, 811
+and then 52 cells changed, and setup +0.160 ns and hold +0.073 ns at the
+fast corner on the second round's extraction, with one pin left over the
+slew limit (``u_sram_cov.rdata[60]$_DFF_P_/SCD``, 0.81 ns, driven by a flop
+at its largest size). No GDS was made from it.

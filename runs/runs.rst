@@ -252,3 +252,12 @@ stage did not produce the figure.
      - 0
      - 0 router markers; sign-off 0 open nets, 0 DRC markers
      - 84,983 / 60.9%
+   * - `eco-5 <rebuild_03_fitted_parasitics.rst>`_
+     - the ECO of 16877d5 by hand on rebuild-3's routed layout (trial)
+     - ECO rounds 1 and 2 on the flow's extraction
+     - +0.160 (flow extraction)
+     - 0
+     - +0.073 fast
+     - 0
+     - 0 router markers
+     - 
