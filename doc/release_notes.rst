@@ -140,10 +140,14 @@ Open items
        rows apart, off their guides. Three fixes (layer range and rule,
        guides cut to via stacks, padding) left the class in place.
 
-The release bars (``signoff run --release``) were last run on rebuild-2's
-layout, at commit 576185b::
+The release bars (``signoff run --release``) were run once on rebuild-4's
+layout, at commit 71a0300 (the pending rows of drc and slack removed), in
+25 minutes::
 
-    SIGNOFF FAIL akita_cca (not signed off): 26 passed; failed: drc, slack, electrical, faults;
+    SIGNOFF FAIL akita_cca (not signed off): 29 passed; failed: electrical;
     not applicable: lock, frozen, rebuilt, levels
 
-They have not yet been run on rebuild-4's layout.
+All six planted faults were caught, including the clock-slew fault that now
+weakens the first trunk repeater, and the record check found rebuild-4's
+figures equal to runs/signoff.csv. electrical fails on the 7 slew pins
+above, since a release admits no pending row.

@@ -159,3 +159,16 @@ Own checks
    * - ``handoff_views``
      - PASS, 762 of 762 signal pins agree, model port slacks within 14 ps
        of flat timing
+
+Release bars
+------------
+
+``signoff run --release`` ran once on this layout at commit 71a0300, with
+the pending rows of drc and slack removed, from 06:23 to 06:48::
+
+    SIGNOFF FAIL akita_cca (not signed off): 29 passed; failed: electrical;
+    not applicable: lock, frozen, rebuilt, levels
+
+Six of six planted faults were caught, and the record check passed against
+the row that ``--record`` had written. electrical failed on the same 7 slew
+pins, since a release admits no pending row.

@@ -122,7 +122,12 @@ the final stage and GDS 2 min, the hand-off views 6 min, `signoff run
 doc/release_notes.rst names the release commit, the run, the views with
 their checksums (runs/handoff_manifest.txt) and every open item. The views
 come from rebuild-4, the run that the table reports; the block is not
-signed off.
+signed off. `signoff run --release` ran once on the same layout:
+
+    SIGNOFF FAIL akita_cca (not signed off): 29 passed; failed: electrical;
+    not applicable: lock, frozen, rebuilt, levels
+
+All six planted faults were caught; electrical fails on the 7 slew pins.
 
 ## Running
 
