@@ -25,6 +25,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 source flow/lib/clock_guides.tcl
 source flow/akita_cca/clock.tcl
+source flow/lib/eco_repeaters.tcl
 
 # Hold the test controls as each sign-off mode does
 proc set_mode {mode} {
@@ -194,6 +195,8 @@ lift_clock_rules
 global_route -start_incremental
 set_mode func
 upsize_slow_drivers 0.8 0.1 4 $build_dir/reports/eco_${eco_round}_electrical.rpt
+# A pin that resizing leaves over the limit sits on a long wire: put a repeater at the middle of its routed path
+repeat_long_nets 0.8 0.1 400 sg13g2_buf_8 eco_${eco_round}_repeater $build_dir/reports/eco_${eco_round}_repeaters.rpt
 # Route the resized drivers' nets globally before timing repair, which builds its buffer trees from the global
 # routes: without it, a trial on rebuild-3's routed layout stopped with RSZ-0074 on a resized driver's net
 global_route -end_incremental
