@@ -820,6 +820,33 @@ parasitics; on the routed layout of rebuild-3 the passes took the slew
 misses from 149 to 1. The resized drivers' nets are then routed globally
 again, because timing repair builds its buffer trees from the global routes
 and stopped with RSZ-0074 on a resized driver's net in a trial without it.
+
+Resizing cannot mend a pin whose slew comes from the wire itself. In
+rebuild-4, ``net38135`` ran 2,900 um from an ``sg13g2_buf_16`` east of the
+SRAM column down to the channel between the two lowest SRAMs, west through it
+and up again to its three loads (1.239 ns at the slow corner), where the
+pins' places suggest about 1,250 um; the flop ``u_sram_param.rdata[36]``, at
+its largest size, drove ``mem_rdata[164]`` at 0.856 ns. After the resizing
+passes, ``repeat_long_nets`` (``flow/lib/eco_repeaters.tcl``) takes each net
+that still has a pin over 0.72 ns and at least 400 um of routed wire, reads
+its routed path from the database as a graph (points joined along each
+segment and through the pins' own shapes, since the router may reach a load
+through an antenna diode's pin), walks the path from the driver to the
+farthest pin over the limit, and puts an ``sg13g2_buf_8`` repeater
+(``eco_N_repeater_M``) at the free place nearest to the middle of that path:
+inside the core, at least 10 um from an SRAM and outside every hard placement
+blockage. The repeater drives the loads behind that place. Shorter nets and
+nets it cannot read are written to the log with their reason. Its report is
+``reports/eco_N_repeaters.rpt``. A trial of the two rounds on rebuild-4's routed layout (run
+eco-6, by hand with the script of 1b38f17 before its join through the pins'
+shapes, so that it read ``mem_rdata[156]`` at 0.73 ns as not connected and
+left it) put repeaters on both nets, 1,431
+of 2,861 um and 583 of 1,165 um along their wires; the first round's
+extraction had no slew miss at the 0.8 ns limit in the functional mode, and
+``signoff run --only parasitics,slack,electrical,clocks,routing`` on its final
+layout failed electrical only on the pending row that the 7 pins had needed
+(setup +0.275 ns, hold +0.096 ns).
+
 Both rounds then repair setup with a
 margin of 0.25 ns, because the nets that repair makes have no parasitics until
 they are routed and extracted (run eco-3 read +0.050 ns before its reroute and
