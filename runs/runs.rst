@@ -261,3 +261,12 @@ stage did not produce the figure.
      - 0
      - 0 router markers
      - 
+   * - `eco-6 <eco_06_repeaters.rst>`_
+     - the ECO of 1b38f17 (repeaters on long nets) by hand on rebuild-4's routed layout (trial)
+     - ECO rounds 1 and 2, final layout, sign-off parasitics, slack, electrical, clocks and routing
+     - +0.275 (sign-off)
+     - 0 (sign-off)
+     - +0.096 fast (sign-off)
+     - 0
+     - 0 router markers; sign-off 0 slew misses, 0 open nets
+     - 84,772 / 60.9%
