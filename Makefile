@@ -144,7 +144,7 @@ HANDOFF := $(BUILD_DIR)/handoff
 HANDOFF_WORK := $(BUILD_DIR)/handoff_work
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_SCRIPTS := flow/lib/handoff.tcl flow/lib/handoff_sdc.tcl flow/lib/handoff_derate.py flow/lib/handoff_models.py \
-	flow/lib/handoff_lef.py flow/lib/handoff_manifest.py
+	flow/lib/handoff_lef.py flow/lib/handoff_manifest.py flow/lib/handoff_repeatable.py
 HANDOFF_FINAL := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(foreach corner,slow typ fast,$(BUILD_DIR)/6_final_$(corner).spef)
 handoff: $(HANDOFF)/akita_cca.lef
 
@@ -176,6 +176,7 @@ $(HANDOFF)/akita_cca.lef: $(STAMPS)/handoff.hash
 	python3 flow/lib/handoff_lef.py $(HANDOFF_WORK)/akita_cca_abstract.lef $@ --port-pins $(HANDOFF_WORK)/port_pins.txt \
 		--clocks $(HANDOFF_WORK)/clock_ports.txt --cell-lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 		--cell-lef $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+	python3 flow/lib/handoff_repeatable.py $(HANDOFF)
 	python3 flow/lib/handoff_manifest.py $(HANDOFF) --work $(HANDOFF_WORK) --run $(RUN_NAME) --corners "$(HANDOFF_CORNERS)" \
 		--copy-manifest runs/handoff_manifest.txt --copy-figures runs/handoff_figures.txt
 

@@ -314,7 +314,8 @@ flow of its ECO. The views themselves are never committed.
      - Contents
    * - Layout
      - ``akita_cca.gds``
-     - the final GDS, with pin shapes and labels and no TopMetal2
+     - the final GDS, with pin shapes and labels and no TopMetal2; its
+       record dates are zero
    * - Abstract
      - ``akita_cca.lef``
      - outline, pins with their shapes and antenna areas, obstructions on
@@ -327,7 +328,7 @@ flow of its ECO. The views themselves are never committed.
      - every cell with its supply connections
    * - Parasitics
      - ``akita_cca_CORNER.spef``
-     - the final stage's extraction at each corner
+     - the final stage's extraction at each corner, with a fixed ``*DATE``
    * - Timing models
      - ``akita_cca_CORNER_late.lib``, ``akita_cca_CORNER_early.lib``
      - the functional mode with the grade's derates, as the max and the min
@@ -344,6 +345,13 @@ flow of its ECO. The views themselves are never committed.
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C`` (the SRAM's fast view is at -55 C).
+
+The stage takes the time of writing out of the GDS and the SPEF
+(``flow/lib/handoff_repeatable.py``): the GDS's library and cell records get
+zero dates, as KLayout writes them with its timestamp option off, and each
+SPEF's ``*DATE`` a fixed text. The views of rebuild-5 and rebuild-6, two runs
+of the same flow from empty build folders, differed only in those dates, so with them taken
+out a rebuild of the same layout gives the same checksums.
 
 The netlist for simulation and timing keeps the antenna diodes (222 on
 rebuild-4), because the SPEF annotates their pins. ``write_abstract_lef`` gives
