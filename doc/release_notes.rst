@@ -1,16 +1,15 @@
 Release notes
 =============
 
-Release 1.0 of ``akita_cca`` is **not signed off**. Its views come from run
-rebuild-4, a clean ``make signoff``, whose verdict is::
+Release 1.0 of ``akita_cca`` is **signed off**: run rebuild-6, a clean
+``make signoff`` of commit 966d0ad, ended with::
 
-    SIGNOFF FAIL akita_cca (not signed off): 25 passed; failed: drc, slack; open: electrical;
-    not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS akita_cca: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-drc and slack failed there only on pending rows of rebuild-2 with nothing
-left under them: the run found no DRC marker, and setup (+0.248 ns) and hold
-(+0.096 ns) are met in every mode and corner. This release removes those
-rows. The items below stay open.
+and the release bars (``signoff run --release``) passed on the same layout.
+Setup (+0.281 ns) and hold (+0.096 ns) are met in every mode and corner,
+with no slew, capacitance or fanout miss, no DRC marker and no open net.
+One of the project's own checks stays open; it is listed below.
 
 Release
 -------
@@ -24,19 +23,22 @@ Release
      - 1.0
    * - RTL
      - frozen at commit 26c7892
-   * - Layout and hand-off views
-     - run rebuild-4, flow of commit 16877d5, on a clean clone
-       (``make signoff SIGNOFF_ARGS=--record``, which builds the views)
+   * - Layout
+     - run rebuild-6, ``make signoff SIGNOFF_ARGS=--record
+       RUN_NAME=rebuild-6`` on a clean clone of commit 966d0ad
+   * - Hand-off views
+     - the same run's final database; the hand-off stage ran again at
+       commit fc88b38, which takes the dates out of the GDS and SPEF
    * - Release commit
      - the commit that adds these notes
    * - Figures
-     - runs/signoff.csv, runs/rebuild_04_make_signoff.rst
+     - runs/signoff.csv, runs/rebuild_06_make_signoff.rst
 
 Views
 -----
 
 ``make handoff`` wrote the views into ``build/flow/handoff``, each corner in
-an OpenROAD session of its own. runs/handoff_manifest.txt is the generated
+OpenROAD sessions of its own. runs/handoff_manifest.txt is the generated
 copy of their manifest with the full SHA-256 sums; the first 16 digits are
 given here. The views are not committed. doc/integration.rst describes each
 view and how it was read back.
@@ -48,73 +50,88 @@ view and how it was read back.
      - Bytes
      - SHA-256 (first 16 digits)
    * - ``akita_cca.gds``
-     - 97,858,998
-     - ``519accc662943218``
+     - 97,873,888
+     - ``52c5d59ac920f75d``
    * - ``akita_cca.lef``
      - 153,960
      - ``607b34b9216198b6``
    * - ``akita_cca.v``
-     - 10,298,971
-     - ``d7c4777093f7a934``
+     - 10,299,348
+     - ``a158e5a670cd312d``
    * - ``akita_cca_fast_1p32V_m40C.spef``
-     - 91,923,946
-     - ``c23f4a257d3d1460``
+     - 91,930,989
+     - ``906f080ecfdb21f4``
    * - ``akita_cca_fast_1p32V_m40C_early.lib``
      - 638,285
-     - ``416307665735683f``
+     - ``c996fb3d318b1142``
    * - ``akita_cca_fast_1p32V_m40C_late.lib``
      - 638,284
-     - ``5c86dd60080ba28b``
+     - ``d7b1f8d41e3cb3aa``
    * - ``akita_cca_figures.txt``
-     - 6,453
-     - ``ccfc98781add1bdc``
+     - 6,429
+     - ``33dd1da3a2b832e0``
    * - ``akita_cca_func_fast_1p32V_m40C.sdc``
      - 5,201
-     - ``aa74d2c07959299b``
+     - ``4c854b2a6314a602``
    * - ``akita_cca_func_slow_1p08V_125C.sdc``
      - 5,202
-     - ``02b2bdef670b4d48``
+     - ``2730f5ed0b445cc8``
    * - ``akita_cca_func_typ_1p20V_25C.sdc``
      - 5,199
-     - ``5c16cdf91f960ef5``
+     - ``1aff2d8644e73d86``
    * - ``akita_cca_pg.v``
-     - 19,824,806
-     - ``cc0e3fada029ecf1``
+     - 19,825,064
+     - ``774883e320fb2883``
    * - ``akita_cca_pins.csv``
      - 58,513
      - ``47bbb88c4c037d6c``
    * - ``akita_cca_shift_fast_1p32V_m40C.sdc``
      - 5,186
-     - ``fb93952de4e6497d``
+     - ``894bd073851699a9``
    * - ``akita_cca_shift_slow_1p08V_125C.sdc``
      - 5,186
-     - ``1375544a904cf0b0``
+     - ``03a19175de15ee63``
    * - ``akita_cca_shift_typ_1p20V_25C.sdc``
      - 5,184
-     - ``f1347b23dedccd9f``
+     - ``c5ffa43ecd4b6d59``
    * - ``akita_cca_slow_1p08V_125C.spef``
-     - 91,839,119
-     - ``ff135a9913afbf33``
+     - 91,845,822
+     - ``b576b62e26308212``
    * - ``akita_cca_slow_1p08V_125C_early.lib``
      - 638,310
-     - ``3875fba5ab5c3695``
+     - ``ce646025e626b7b0``
    * - ``akita_cca_slow_1p08V_125C_late.lib``
      - 638,309
-     - ``d0ce9173bdb670f7``
+     - ``820e6943d4e49ab3``
    * - ``akita_cca_typ_1p20V_25C.spef``
-     - 91,855,323
-     - ``43324dfb7e34f291``
+     - 91,862,240
+     - ``292e5c72adb2b022``
    * - ``akita_cca_typ_1p20V_25C_early.lib``
      - 638,298
-     - ``7aa6e5113bb8ca90``
+     - ``df2c7e6513484820``
    * - ``akita_cca_typ_1p20V_25C_late.lib``
      - 638,297
-     - ``d17952fe5e33c4ee``
+     - ``5da3f59b96fde36a``
 
-The own check ``handoff_views`` read the views back on rebuild-4 and passed:
-every LEF pin equals the GDS and the pin table, both netlists read and link,
-and the timing models' port slacks agree with flat timing within 30 ps at
-every corner in both modes.
+The hand-off stage of rebuild-5, the same flow from another empty build
+folder, gave the same bytes for every view but ``akita_cca_figures.txt``,
+which names its run.
+
+The own check ``handoff_views`` read these views back and passed: every LEF
+pin equals the GDS and the pin table, both netlists read and link, and the
+timing models' port slacks agree with flat timing within 23 ps at every
+corner in both modes, against a tolerance of 30 ps.
+
+Release bars
+------------
+
+``signoff run --release`` ran once on rebuild-6's layout, at commit
+966d0ad, from 10:47 to 11:07::
+
+    SIGNOFF PASS akita_cca: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+All six planted faults were caught, and the record check found rebuild-6's
+figures equal to runs/signoff.csv.
 
 Open items
 ----------
@@ -123,31 +140,20 @@ Open items
    :header-rows: 1
 
    * - Item
-     - Figure (run rebuild-4)
-     - Cause and next step
-   * - Slew over 0.8 ns
-     - 7 pins at the slow corner (worst ``_211975_/A1``, 1.239 ns), 3 at
-       the typical and 3 at the fast corner; no capacitance miss
-     - Two long nets need a repeater: one driven by the repair buffer
-       ``wire38144``, already ``sg13g2_buf_16``, around the SRAM column,
-       and ``mem_rdata[164]`` from a read-data flop at its largest size.
-       The ECO only resizes. Bounding the wire length in design repair at
-       global routing is the next step.
+     - Figure (run rebuild-6)
+     - Cause
    * - Own ``clock_trunk``
-     - 344 segments of clock-rule nets off Metal4 and Metal5 beyond 2 um
-       of a pin
+     - 324 segments of clock-rule nets off Metal4 and Metal5 beyond 2 um
+       of a pin (739 um of Metal2 and 1,687 um of Metal3, against 94,499
+       um on Metal4 and Metal5)
      - Mostly direct Metal2 and Metal3 joins between clock cells a few
-       rows apart, off their guides. Three fixes (layer range and rule,
-       guides cut to via stacks, padding) left the class in place.
+       rows apart, which the detailed router takes off their guides. Three
+       fixes (layer range and rule, guides cut to via stacks, padding)
+       left the class in place. Sign-off's clock checks and the own
+       ``clock_slew`` pass on the same tree.
 
-The release bars (``signoff run --release``) were run once on rebuild-4's
-layout, at commit 71a0300 (the pending rows of drc and slack removed), in
-25 minutes::
-
-    SIGNOFF FAIL akita_cca (not signed off): 29 passed; failed: electrical;
-    not applicable: lock, frozen, rebuilt, levels
-
-All six planted faults were caught, including the clock-slew fault that now
-weakens the first trunk repeater, and the record check found rebuild-4's
-figures equal to runs/signoff.csv. electrical fails on the 7 slew pins
-above, since a release admits no pending row.
+Known weaknesses: the ECO routes the 568 clock-rule nets again whole in
+every pass (doc/flow.rst, Final layout), which made each of rebuild-6's ECO
+rounds about 20 minutes; and the clock groups are balanced on the placement
+estimate, so their mean arrivals spread from 2.014 to 2.260 ns on the global
+routes (design review K3; rebuild-6's report of them equals rebuild-4's).

@@ -270,3 +270,21 @@ stage did not produce the figure.
      - 0
      - 0 router markers; sign-off 0 slew misses, 0 open nets
      - 84,772 / 60.9%
+   * - `rebuild-5 <rebuild_06_make_signoff.rst>`_
+     - clean clone of 1b38f17 (ECO repeaters), brought to 966d0ad (documents and pending list) during detailed routing, make signoff with --record
+     - GDS, hand-off views, whole sign-off run (SIGNOFF PASS) and own checks
+     - +0.281 (sign-off)
+     - 0 (sign-off)
+     - +0.096 fast (sign-off)
+     - 0
+     - 0 router markers; sign-off 0 open nets, 0 DRC markers
+     - 84,983 / 60.9%
+   * - `rebuild-6 <rebuild_06_make_signoff.rst>`_
+     - clean clone of 966d0ad, make signoff with --record, no restart; hand-off again at fc88b38
+     - GDS, hand-off views, whole sign-off run (SIGNOFF PASS), release bars (PASS) and own checks
+     - +0.281 (sign-off)
+     - 0 (sign-off)
+     - +0.096 fast (sign-off)
+     - 0
+     - 0 router markers; sign-off 0 open nets, 0 DRC markers
+     - 84,983 / 60.9%

@@ -1,10 +1,12 @@
 # Akita-CCA
 
-**Release 1.0 is not signed off.** The reported run, rebuild-4 (a clean
-`make signoff`), meets setup and hold in every mode and corner at
-sign-off and has no DRC marker and no open net, but 7 pins over the 0.8 ns
-slew limit and the own clock-trunk layer check are still open. signoff/pending lists
-each with its figure and cause.
+**Release 1.0 is signed off.** The reported run, rebuild-6 (a clean
+`make signoff` of commit 966d0ad), ends with `SIGNOFF PASS akita_cca: 28
+passed`: setup and hold are met in every mode and corner, with no slew,
+capacitance or fanout miss, no DRC marker and no open net. One of the
+project's own checks is still open: clock nets above the leaf level leave
+Metal4 and Metal5 in 324 segments (`clock_trunk`). signoff/pending lists it
+with its figure and cause.
 
 Akita-CCA is the coil current control array of a planar-motor amplifier
 controller. One block drives one 8x8 coil tile: every 12.5 us it takes 64
@@ -19,8 +21,8 @@ continuous-duty grade, as one flat level with eight 64x64 SRAMs.
 
 ![Final layout](runs/layout.png)
 
-The picture shows the final layout of run rebuild-4 (frozen RTL of commit
-26c7892, flow of commit 16877d5), drawn from its GDS: standard cells in
+The picture shows the final layout of run rebuild-6 (frozen RTL of commit
+26c7892, flow of commit 966d0ad), drawn from its GDS: standard cells in
 grey, the eight SRAMs in blue, the TopMetal1 supply straps in light yellow
 and the double-width clock wires in red. The control band is in the west,
 the column of SRAM pairs from the south edge with the estimator north of it,
@@ -37,10 +39,10 @@ the core 2,012.16 x 1,428.84 um, at 51.92% utilization.
 
 ## Targets and results
 
-Figures are from rebuild-4: `make signoff SIGNOFF_ARGS=--record` on a clean
-clone with an empty build folder and an empty HOME, whose layout and views
-were made by the flow of commit 16877d5 (runs/rebuild_04_make_signoff.rst).
-Its sign-off figures are in runs/signoff.csv.
+Figures are from rebuild-6: `make signoff SIGNOFF_ARGS=--record
+RUN_NAME=rebuild-6` on a clean clone of commit 966d0ad with an empty build
+folder and an empty HOME (runs/rebuild_06_make_signoff.rst). Its sign-off
+figures are in runs/signoff.csv.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
@@ -54,80 +56,73 @@ Its sign-off figures are in runs/signoff.csv.
 | Cells | locked ceiling 66,000 | 62,433 logic cells, 84,983 placed with tree, repair and port buffers | sign-off `size` |
 | Die area | 2,980,000 to 2,981,500 um2 | 2,980,725 um2 | sign-off `goals` |
 | Utilization, cells after scan plus SRAMs over the core | 52% | 51.92% (60.9% on the final layout) | own `floorplan_figures` |
-| Setup, every mode and corner | no negative slack | +0.248 ns at the slow corner, functional mode; met in every mode and corner | sign-off `slack` |
+| Setup, every mode and corner | no negative slack | +0.281 ns at the slow corner, functional mode; met in every mode and corner | sign-off `slack` |
 | Hold, every mode and corner | no negative slack | +0.096 ns (fast corner) | sign-off `slack` |
-| Slew and capacitance | 0.8 ns, Liberty capacitance | 7 pins over 0.8 ns slow (worst 1.239 ns), 3 typical, 3 fast; none over capacitance | sign-off `electrical` (open) |
+| Slew and capacitance | 0.8 ns, Liberty capacitance | none over; worst 0.729 ns at the slow corner | sign-off `electrical` |
 | Fanout and port buffers | 8 loads, every port buffered | pass | sign-off `electrical` |
 | Routing, LVS, parasitics | no open or short | pass | sign-off `routing`, `lvs`, `parasitics` |
 | DRC | clean | no marker | sign-off `drc` |
 | Antennas, IR drop, power | clean, drop within 2% | pass; 0.39% drop; 92.8 mW on the workload, typical corner | sign-off `antenna`, `ir`, `power` |
-| Clock skew at the ports, register clock slew at typical | 0.5 ns, 150 ps | pass; 0.138 ns; 104 ps | sign-off `clocks` |
+| Clock skew at the ports, register clock slew at typical | 0.5 ns, 150 ps | pass; 0.136 ns; 104 ps | sign-off `clocks` |
 | Clock tree slew, every pin, mode and corner | at most 0.4 ns | pass | own `clock_slew` |
-| Clock nets above the leaf level on Metal4 and Metal5 at double width | every net | 344 segments on Metal2 and Metal3 beyond 2 um of a pin | own `clock_trunk` (open) |
+| Clock nets above the leaf level on Metal4 and Metal5 at double width | every net | 324 segments on Metal2 and Metal3 beyond 2 um of a pin | own `clock_trunk` (open) |
 | Scan shift through all eight chains, four-state reset, no TopMetal2 | pass | pass (chains of 1,339 to 1,340 flops and 96) | own `scan_shift`, `four_state`, `topmetal2` |
-| Hand-off views read back at an integrating level | agree within 30 ps | pass, 762 of 762 pins, worst difference 14 ps | own `handoff_views` |
+| Hand-off views read back at an integrating level | agree within 30 ps | pass, 762 of 762 pins, worst difference 23 ps | own `handoff_views` |
 
 ## Status
 
-The verdict of rebuild-4 is
+The verdict of rebuild-6 is
 
-    SIGNOFF FAIL akita_cca (not signed off): 25 passed; failed: drc, slack; open: electrical;
-    not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS akita_cca: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-drc and slack failed there only because pending rows of rebuild-2 (the NW.b1
-marker and the setup miss) had nothing left under them; the run found no
-DRC marker and met setup and hold everywhere, and those rows are removed.
-electrical stays open under its pending row.
+Closed since rebuild-4:
 
-Closed since rebuild-2:
+- Slew. rebuild-4 left 7 pins over 0.8 ns on two long nets whose drivers
+  were already at their largest size, one of them routed 2,900 um around
+  the SRAM column. The ECO now puts a repeater at the middle of the routed
+  path of each such net (three in rebuild-6), and no pin is over the limit
+  in any mode or corner.
 
-- Setup. The wire estimates of placement and global routing are now fitted
-  to the extraction (Metal5 had been estimated at half its capacitance), so
-  the routed layout meets setup before any ECO, and the ECO resizes drivers
-  instead of inserting buffers that it saw without parasitics. Sign-off
-  setup went from -1.228 ns (rebuild-2) to +0.248 ns (rebuild-4).
-- The NW.b1 marker. The SRAM keep-out along the long edges is 2.42 um, so
-  no row's N-well comes within 1.8 um of an SRAM's. Sign-off's drc finds no marker on rebuild-4.
-- Most of the slew misses. Design repair at global routing now sees the
-  scan-enable tree, which case analysis had hidden from it, and the ECO
-  resizes the drivers of slow nets: 244 pins over the limit on rebuild-2,
-  7 on rebuild-4.
+Closed before, and met again on rebuild-6: setup (+0.281 ns; -1.228 ns on
+rebuild-2), hold (+0.096 ns), DRC (no marker; the NW.b1 marker of rebuild-2
+is fixed by a 2.42 um SRAM keep-out), and every open net.
 
-Open, with the cause and the next step:
+Open:
 
-- Slew on 7 pins. Two long nets need a repeater that the ECO, which only
-  resizes, cannot give: one from a repair buffer that is already
-  `sg13g2_buf_16` and runs about 1,250 um around the SRAM column, and one
-  from an SRAM read-data flop at its largest size. Bounding the wire length
-  in design repair at global routing is the next step.
-- Own `clock_trunk`: 344 segments of clock-rule nets still leave Metal4 and
+- Own `clock_trunk`: 324 segments of clock-rule nets still leave Metal4 and
   Metal5 beyond 2 um of a pin, mostly short Metal2 and Metal3 joins between
-  clock cells a few rows apart. Three different fixes have each left the
-  class in place, so it stays listed with its best figure and cause.
+  clock cells a few rows apart that the detailed router takes off their
+  guides. Three different fixes have each left the class in place, so it
+  stays listed with its best figure and cause. Sign-off's clock checks
+  (slew, port skew) and the own `clock_slew` pass on the same tree.
 
 ## Clean rebuild
 
-rebuild-4 ran `make signoff` on a fresh clone of commit b9ef15d with an
-empty build folder and an empty HOME. Its global routing stopped once with
-GRT-0183; the fix (47baaff) was pulled into the clone and `make signoff`
-continued from placement, whose inputs had changed. Before the ECO started
-the clone was brought to 16877d5, which changes only the ECO script.
-Synthesis to the grid took 1 min, placement 6 min, the tree 2 min, global
-routing 9 min, detailed routing 37 min, the two ECO rounds 28 and 34 min,
-the final stage and GDS 2 min, the hand-off views 6 min, `signoff run
---record` 40 min (drc 2,237 s) and the own checks 6 min.
+rebuild-6 ran `make signoff SIGNOFF_ARGS=--record RUN_NAME=rebuild-6` on a
+fresh clone of commit 966d0ad with an empty build folder and an empty HOME,
+with no restart. Grade, synthesis, floorplan and grid took 1 min 28 s,
+placement 7 min, the tree 2 min, global routing 11 min, detailed routing
+37 min, the two ECO rounds 22 and 20 min, the final stage and GDS 4 min,
+the hand-off views 6 min, `signoff run --record` 38 min (drc 2,262 s) and the own checks
+8 min (beside the release bars). rebuild-5, the same flow from another
+empty build folder (a clone of 1b38f17 brought to 966d0ad during its
+detailed routing, by a change of documents and the pending list only), gave
+the same verdict and sign-off figures, and views that differed only in the
+dates inside the GDS and SPEF. The hand-off stage now sets those dates to
+fixed values (fc88b38): run again on both builds, it gave the same bytes for
+every view but the figures file, which names its run.
 
 ## Release 1.0
 
 doc/release_notes.rst names the release commit, the run, the views with
-their checksums (runs/handoff_manifest.txt) and every open item. The views
-come from rebuild-4, the run that the table reports; the block is not
-signed off. `signoff run --release` ran once on the same layout:
+their checksums (runs/handoff_manifest.txt) and the open item. The views
+come from rebuild-6, the run that the table reports. `signoff run --release`
+ran once on the same layout:
 
-    SIGNOFF FAIL akita_cca (not signed off): 29 passed; failed: electrical;
-    not applicable: lock, frozen, rebuilt, levels
+    SIGNOFF PASS akita_cca: 30 passed; not applicable: lock, frozen, rebuilt, levels
 
-All six planted faults were caught; electrical fails on the 7 slew pins.
+All six planted faults were caught, and the record check found the run's
+figures equal to runs/signoff.csv.
 
 ## Running
 
