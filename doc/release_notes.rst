@@ -122,6 +122,19 @@ pin equals the GDS and the pin table, both netlists read and link, and the
 timing models' port slacks agree with flat timing within 23 ps at every
 corner in both modes, against a tolerance of 30 ps.
 
+Reproduction
+------------
+
+The release commit differs from 966d0ad, the commit that rebuild-6 was
+cloned from, in its flow only by the hand-off step that takes the dates out
+(``flow/lib/handoff_repeatable.py`` and its line in the Makefile); every
+stage before the hand-off has the same inputs, by content, as in rebuild-6.
+Two runs from empty build folders (rebuild-5 and rebuild-6) gave the same
+verdict and sign-off figures, and with the date step both gave the same
+views byte for byte, but for the figures file, which names its run. A single
+``make signoff`` of the release commit itself, from an empty build folder,
+has not been run. Stage times are in runs/rebuild_06_make_signoff.rst.
+
 Release bars
 ------------
 
