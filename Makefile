@@ -94,7 +94,7 @@ $(STAMPS)/cts.hash: $(BUILD_DIR)/4_place.odb flow/lib/cts.tcl flow/lib/buffer_ch
 $(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.hash
 	$(OPENROAD) -log $(BUILD_DIR)/cts.log flow/lib/cts.tcl
 
-# Global routing with antenna repair and fill, then detailed routing
+# Global routing with antenna repair and fill, then detailed routing of the clock-rule nets and of the signals
 global-route: $(BUILD_DIR)/6_1_global_route.odb
 route: $(BUILD_DIR)/6_2_route.odb
 
@@ -105,17 +105,18 @@ $(STAMPS)/global_route.hash: $(BUILD_DIR)/5_cts.odb flow/lib/global_route.tcl fl
 $(BUILD_DIR)/6_1_global_route.odb: $(STAMPS)/global_route.hash
 	$(OPENROAD) -log $(BUILD_DIR)/global_route.log flow/lib/global_route.tcl
 
-$(STAMPS)/route.hash: $(BUILD_DIR)/6_1_global_route.odb flow/lib/route.tcl flow/lib/clock_guides.tcl flow/lib/extract.tcl flow/akita_cca/clock.tcl $(BACK_SESSION) \
+$(STAMPS)/route.hash: $(BUILD_DIR)/6_1_global_route.odb flow/lib/route.tcl flow/lib/clock_route.tcl flow/lib/extract.tcl flow/akita_cca/clock.tcl $(BACK_SESSION) \
 		$(CONSTRAINTS) FORCE
 	$(stamp)
 
 $(BUILD_DIR)/6_2_route.odb: $(STAMPS)/route.hash
-	$(OPENROAD) -log $(BUILD_DIR)/route.log flow/lib/route.tcl
+	ROUTE_PASS=clock $(OPENROAD) -log $(BUILD_DIR)/route_clock.log flow/lib/route.tcl
+	ROUTE_PASS=signal $(OPENROAD) -log $(BUILD_DIR)/route.log flow/lib/route.tcl
 
 # Timing ECO on the routed layout, in two rounds: the second repairs timing on the first one's extraction
 eco: $(BUILD_DIR)/6_3_eco.odb
 
-$(STAMPS)/eco.hash: $(BUILD_DIR)/6_2_route.odb flow/lib/eco.tcl flow/lib/eco_repeaters.tcl flow/lib/clock_guides.tcl flow/lib/extract.tcl flow/akita_cca/clock.tcl \
+$(STAMPS)/eco.hash: $(BUILD_DIR)/6_2_route.odb flow/lib/eco.tcl flow/lib/eco_repeaters.tcl flow/lib/clock_route.tcl flow/lib/extract.tcl flow/akita_cca/clock.tcl \
 		$(BACK_SESSION) $(CONSTRAINTS) FORCE
 	$(stamp)
 

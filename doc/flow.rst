@@ -550,22 +550,45 @@ so the leaf nets keep Metal2 to Metal5. On the placed design 560 nets carry the
 rule.
 
 Global routing gives each pin of such a net a whole routing cell (7.2 um
-square) on Metal1 to Metal3, as a pin-access stack. Within that cell the
-detailed router joined neighbouring clock cells on Metal2 and Metal3 instead
-of climbing to Metal4 (1,003 segments on run final-1, and 821 on the first
-route of route-2, before any repair). Before each detailed route,
-``shrink_clock_pin_guides`` (``flow/lib/clock_guides.tcl``) therefore cuts the
-guides of every rule-carrying net below Metal4 down to 1 um around each pin,
-so the only path left from a pin is the via stack up to Metal4.
+square) on Metal1 to Metal3, and a detailed router that may use those layers
+joins neighbouring clock cells on Metal2 and Metal3 instead of climbing to
+Metal4 (1,003 segments beyond the 2 um pin allowance of ``clock_trunk`` on
+run final-1). Three fixes that only steered the router left the class in
+place: the layer range and rule alone, guides cut to 1 um around each pin
+(359 segments on rebuild-2, 324 on rebuild-6), and two free sites beside
+every clock cell (340 on rebuild-3, taken out again because the padding
+failed ``check_placement`` in the ECO).
 
-That took the count to 359 (run rebuild-2), a median of 2.9 um past the 2 um
-pin allowance. Run rebuild-3 kept two sites free on each side of every cell
-on a rule-carrying net, in case neighbours blocked the via stacks: its routed
-layout still had 340 such segments, and the padding, which lives only in an
-OpenROAD session, failed ``check_placement`` in the ECO after cells of earlier
-stages had come to stand within it. It was taken out again. The segments left
-are mostly direct Metal2 and Metal3 joins between clock cells a few rows
-apart, which the detailed router takes off their guides.
+The clock-rule nets are therefore routed in a pass of their own, before the
+signals, in which the router cannot use the lower layers
+(``flow/lib/clock_route.tcl``). The pass holds every other net: each is made
+a special net, and its route guides are kept aside, because the router stops
+on guides of a special net (DRT-0218). It lifts every guide of the clock-rule
+nets below Metal4 onto Metal4 and Metal5 and routes with the signal range set
+to Metal4 and Metal5 and ``detailed_route -via_access_layer Metal1``. Each pin
+is then reached by a via stack from its Metal1 shape (Metal3 for the clock
+ports), and the router adds the Metal2 and Metal3 patches that each stack
+needs for the layers' minimum area. On rebuild-6's tree and global routes the
+pass left no segment off Metal4 and Metal5 and no router marker (run
+trunk-2), while Metal2 and Metal3 kept open only in windows of 1.2 um around
+the clock pins still let the router join neighbouring pins 44 times (run
+trunk-1). You can repeat both trials with ``scripts/clock_only_route.tcl``.
+
+Because the via stack joins each gate to the whole Metal4 and Metal5 route,
+the long spines break the antenna rule (four nets in run trunk-2). The same
+pass checks the antennas with the other nets still held, puts
+``sg13g2_antennanp`` diodes on the violating clock-rule nets and routes those
+nets again, for up to three rounds.
+
+The signal pass holds the clock-rule nets in turn, so that the router routes
+around them and cannot move them. Their Metal4 and Metal5 shapes are held
+grown by 0.21 um on each side, the rule's spacing (0.42 um) less the layer's,
+because the router keeps other nets only the LEF spacing away from a special
+net. The wires go back to their nets once the route is done. The router
+keeps what it read of the design from one call to the next within a session,
+and a signal route after the clock route in one session stopped with
+DRT-0218, so each pass runs in a session of its own (``ROUTE_PASS=clock``
+and ``ROUTE_PASS=signal``).
 
 The global router sees the rule-carrying nets without their rule in every
 incremental session (``lift_clock_rules`` and ``restore_clock_rules`` in
@@ -701,14 +724,14 @@ repairs antennas with ``sg13g2_antennanp`` diodes and jumpers (five passes,
 30% ratio margin), fills the rows with ``sg13g2_fill_*`` cells and no decap
 cells, and reports timing on the global routes.
 
-``route.tcl`` routes in detail with Metal1 for pin access only, saves
-``6_2_route_unrepaired.odb``, checks the antenna rules, and repairs and
-routes again once if a net breaks them. The fill comes out before that
-repair and goes back after it, because the diodes need free sites (run
-route-1 lost its routed layout when 98 diodes found none). Its
-report adds the router's markers (``reports/route_drc.rpt``), the antenna
-count and the signal wire length, with timing on parasitics extracted with
-the kit's maximum rules.
+``route.tcl`` routes in detail in two sessions. The first routes the
+clock-rule nets alone and protects them with diodes (Clock rule, above) and
+writes ``6_2_clock_route.odb`` with ``reports/route_clock_summary.txt``. The
+second routes the signals on Metal2 to Metal5 around the held clock wires,
+with Metal1 for pin access only, writes ``6_2_route.odb`` and counts the
+nets that break the antenna rule, which the ECO repairs. Its report adds the
+router's markers (``reports/route_drc.rpt``) and the antenna count, with
+timing on parasitics extracted with the kit's rules.
 
 Global routing first failed with 11,712 overflow units, nearly all on
 vertical edges over an SRAM, whose capacity is zero. The placer had filled
@@ -856,12 +879,14 @@ data pins have no hold check while scan enable is held low. They recover setup
 by resizing only, and put diodes on the nets that break the antenna rule.
 Every other cell is locked while the new ones are legalized, every wire is
 taken off each net of a new, resized or moved cell, and those nets are routed
-again from scratch. Every net with the clock rule is taken up and routed whole
-as well, because the router's partial reroute of such a net left 91 of them
-open in runs route-2 and eco-1, while the same nets came out whole from a
-first route. Up to two more passes repair the antennas that the new wires
-break. Each round then fills the rows again, writes its database
-(``6_3_eco_1.odb``, then ``6_3_eco.odb``) and extracts it.
+again from scratch. The clock-rule nets are held as fixed shapes, as in the
+signal pass, from the round's first routing call to its last, and are never
+routed again. No repair may change them: resizing skips every cell on such a
+net, the repeater step skips their nets, antenna repair passes over them
+while they are held, and a changed cell on one stops the stage. Up to two
+more passes repair the antennas that the new wires break. Each round then
+fills the rows again, writes its database (``6_3_eco_1.odb``, then
+``6_3_eco.odb``) and extracts it.
 
 The second round exists because the first round's repair is judged on
 parasitics that its own changes make stale. In run rebuild-2, which had the
@@ -870,11 +895,11 @@ the final extraction read -1.380 ns: design repair had seen its new nets
 without parasitics and put ``sg13g2_buf_1`` cells on nets that came out at 0.2
 pF. A trial of the second round on the
 final database of rebuild-2 (run eco-2) that left the clock-rule nets in place
-changed 87 cells and routed 178 nets again in 36 minutes, and sign-off then
-found setup met in every mode and corner, but 121 clock-rule nets open. The
-round as committed takes those nets up as well (run eco-3). The first round's
-reroute took the router 87 minutes in rebuild-2, and each antenna pass routes
-the clock-rule nets again.
+as ordinary nets changed 87 cells and routed 178 nets again in 36 minutes, and
+sign-off then found setup met in every mode and corner, but 121 clock-rule
+nets open, because the router had torn them up in part. Up to rebuild-6 each
+round therefore routed all 568 clock-rule nets again whole, about 20 minutes
+a round. Held as special nets, they cannot be torn up.
 
 ``finish.tcl`` writes ``6_final.odb``, ``6_final.def`` and the netlist
 ``6_final.v`` before any extraction, because extraction drops the router's

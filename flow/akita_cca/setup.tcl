@@ -83,6 +83,3 @@ set sram_m5_share_limit [expr {1.0 / 3.0}]
 # Placement
 set place_density 0.62
 
-# Routing
-# Guides of clock-rule nets below Metal4 reach this far around each pin
-set clock_pin_guide_margin 1.0

@@ -23,7 +23,7 @@ set ::clock_tree_built 1
 source flow/lib/constraints.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-source flow/lib/clock_guides.tcl
+source flow/lib/clock_route.tcl
 source flow/akita_cca/clock.tcl
 source flow/lib/eco_repeaters.tcl
 
@@ -61,9 +61,10 @@ proc snapshot {} {
 }
 
 # Legalize only new and resized cells, take every wire off their nets, and route those nets again from scratch.
-# Every net with the clock rule is taken up and routed whole too: the router's partial reroute of such a net
-# left 91 of them open (runs route-2 and eco-1) and 121 in run eco-2, while the same nets came out whole from a
-# first route.
+# The clock-rule nets stay in place, held as fixed shapes from the first routing call of the session to the
+# last: the router's partial reroute of such a net left 91 of them open (runs route-2 and eco-1), and routing all
+# 568 whole took about 20 minutes a round (run rebuild-6). No repair step may change a clock-rule net.
+set held_clocks {}
 proc route_changes {before} {
     set block [ord::get_db_block]
     set locked {}
@@ -90,15 +91,11 @@ proc route_changes {before} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                if {[dict exists $::clock_rules [$net getName]]} {
+                    error "eco: [$inst getName] changed on the clock-rule net [$net getName]"
+                }
                 dict set nets [$net getName] $net
             }
-        }
-    }
-    set ruled 0
-    dict for {name entry} $::clock_rules {
-        if {![dict exists $nets $name]} {
-            dict set nets $name [lindex $entry 0]
-            incr ruled
         }
     }
     dict for {name net} $nets {
@@ -106,18 +103,20 @@ proc route_changes {before} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "eco: $changed cells new or changed, [dict size $nets] nets to route again, $ruled of them only for the clock rule"
+    puts "eco: $changed cells new or changed, [dict size $nets] nets to route again"
+    global_route -end_incremental
+    restore_clock_rules
     if {!$changed} {
-        global_route -end_incremental
-        restore_clock_rules
         puts "eco: no cell changed, nothing to route"
         return {0 0}
     }
-    global_route -end_incremental
-    restore_clock_rules
-    shrink_clock_pin_guides $::clock_pin_guide_margin
-    detailed_route -output_drc $::build_dir/reports/eco_drc.rpt \
-        -save_guide_updates -verbose 1
+    if {![llength $::held_clocks]} {
+        clear_access_points
+        set ::held_clocks [hold_clock_nets]
+    }
+    set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+    file delete -force $::build_dir/reports/eco_drc.rpt
+    detailed_route -output_drc $::build_dir/reports/eco_drc.rpt -save_guide_updates -verbose 1
     return [list $changed [dict size $nets]]
 }
 
@@ -159,6 +158,10 @@ proc upsize_slow_drivers {slew_limit margin rounds report} {
         }
         set resized 0
         dict for {name inst} $drivers {
+            set clock_pins [lmap iterm [$inst getITerms] {
+                expr {[$iterm getNet] ne "NULL" && [dict exists $::clock_rules [[$iterm getNet] getName]]}
+            }]
+            if {1 in $clock_pins} continue
             set master [[$inst getMaster] getName]
             if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} continue
             set next {}
@@ -188,7 +191,6 @@ proc upsize_slow_drivers {slew_limit margin rounds report} {
 # at every corner. Hold repair in the functional mode alone left the scan data pins at -0.087 ns at the fast corner
 # (run full-1), because the scan enable held low turns off their checks.
 # The second round repairs on the first round's extraction, which sees the first round's changes with their wires.
-# It takes up the clock-rule nets too: a trial round that left them in place opened 121 of them (run eco-2).
 remove_fillers
 set before [snapshot]
 lift_clock_rules
@@ -233,6 +235,9 @@ while {$antennas && $rounds < 2} {
     check_antennas -report_file $build_dir/reports/eco_antenna.rpt
     set antennas [ant::antenna_violation_count]
 }
+release_nets $held_clocks
+check_antennas -report_file $build_dir/reports/eco_antenna.rpt
+set antennas [ant::antenna_violation_count]
 progress "antenna repair"
 
 # Fill the rows again and save
@@ -243,12 +248,7 @@ write_db $build_dir/$eco_output.odb
 progress "fill"
 
 # Count the router's markers, extract the corners for the next round, and report timing on them
-set markers 0
-if {$rerouted && [file exists $build_dir/reports/eco_drc.rpt]} {
-    set file [open $build_dir/reports/eco_drc.rpt]
-    set markers [regexp -all -line {^violation type} [read $file]]
-    close $file
-}
+set markers [expr {$rerouted ? [router_markers $build_dir/reports/eco_drc.rpt] : 0}]
 source flow/lib/extract.tcl
 extract_corners $build_dir/$eco_output
 foreach corner $session_corners {

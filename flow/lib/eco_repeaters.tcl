@@ -306,7 +306,7 @@ proc repeat_long_nets {slew_limit margin min_length master prefix report} {
         set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
         if {![llength $pin]} continue
         set net [[sta::sta_to_db_pin $pin] getNet]
-        if {$net eq "NULL"} continue
+        if {$net eq "NULL" || [dict exists $::clock_rules [$net getName]]} continue
         dict lappend nets [$net getName] $name
     }
     set inserted 0
