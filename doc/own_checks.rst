@@ -20,7 +20,8 @@ failure, never a pass.
      - routed database, func SDC, Liberty
      - a clock net above the leaf level has wire off Metal4 and Metal5, or
        Metal4 or Metal5 wire narrower than twice the layer width, more than
-       2 um from a pin
+       2 um from a pin, or any Metal4 or Metal5 wire closer to another net
+       than the spacing of its clock rule
    * - ``clock_slew.tcl``
      - routed database, SDC of one mode, Liberty of one corner, SPEF or RC rules
      - any clock tree pin has a slew above 0.4 ns, a register clock pin has a
@@ -71,6 +72,35 @@ A wire segment is allowed off Metal4 and Metal5 only if it lies entirely within
 clock port. The same allowance applies to the width rule. The width limit is
 twice the technology LEF's ``WIDTH`` of the layer (0.4 um on Metal4 and
 Metal5).
+
+The script also measures the spacing from every Metal4 and Metal5 segment of
+those nets to the nearest shape of another net on the same layer, edge to
+edge. A segment fails when it is below the spacing of the net's own
+non-default rule on that layer (0.42 um in ``clock_trunk``), and no pin
+allowance applies. The other shapes are the wires, router patches and via
+metal of other nets, the special wires and their vias (straps and the grid's
+DRC fill), block pins and obstructions, and the pins and obstructions of
+instances (the SRAM supply pins and ``OBS`` on Metal4). The router patches
+(DEF ``RECT``) of the trunk nets count as segments here, although the length
+table and the width rule do not read them. The check also fails if a trunk
+net has no rule, if the rule keeps less than twice the layer's LEF spacing, or
+if no shape was read on a layer.
+
+Only shapes within 2 um of a segment are compared, so a segment with nothing
+nearer is listed as ``over 2.0``. After the spacing of every segment and a
+table by layer, each violation gets its own line, placed on the segment's
+edge that faces the other shape:
+
+.. code-block:: text
+
+   clock_trunk: spacing clknet_0_clock_tap_pwm_1 Metal5 0.300 um to crowd_net at (1767.10, 384.08)
+
+A run on the whole block takes about half a minute. On rebuild-6's final
+layout every routed segment keeps the rule, the closest at 0.426 um on Metal5.
+Five Metal4 patches fail at 0.302 to 0.328 um. Each is a 0.2 x 0.57 um
+``TAPER`` patch at a via stack down to a cell pin, where the router keeps only
+the default rule. Note that the via metal of a trunk net itself is not
+measured.
 
 The walk follows STA's nets, and STA may name a net by a hierarchical alias
 (``u_pwm.g_group[0].u_group.shadow_clk``) that the flat layout database does
@@ -302,6 +332,11 @@ file and the file to write.
      - ``clock_trunk/narrow_net.tcl``
      - a copy of the database with one trunk net (``net=``) written again at
        the default width and without its clock rule
+   * - ``clock_trunk``
+     - ``clock_trunk/crowd_net.tcl``
+     - a copy of the database with a new net ``crowd_net``, a 10 um wire at
+       the default width laid 0.30 um from the middle of the longest Metal4
+       or Metal5 segment of one trunk net (``net=``)
    * - ``clock_slew``
      - ``clock_slew/weaken_buffer.tcl``
      - a copy of the database with one clock buffer (``inst=``) changed to
