@@ -288,3 +288,21 @@ stage did not produce the figure.
      - 0
      - 0 router markers; sign-off 0 open nets, 0 DRC markers
      - 84,983 / 60.9%
+   * - `trunk-1 <trunk_01_clock_only.rst>`_
+     - ``scripts/clock_only_route.tcl method=windows`` of 1be0ed1 on rebuild-6's global-route database (trial)
+     - detailed route of the 568 clock-rule nets alone
+     - 
+     - 
+     - 
+     - 
+     - 0 router markers; 44 clock segments off Metal4 and Metal5 beyond 2 um of a pin
+     - 
+   * - `trunk-2 <trunk_01_clock_only.rst>`_
+     - ``scripts/clock_only_route.tcl method=stacks`` of 1be0ed1 on rebuild-6's global-route database (trial)
+     - detailed route of the 568 clock-rule nets alone
+     - 
+     - 
+     - 
+     - 
+     - 0 router markers; 0 clock segments off Metal4 and Metal5; kit deck's metal and via tables clean
+     - 

@@ -143,7 +143,7 @@ proc upsize_slow_drivers {slew_limit margin rounds report} {
         foreach line $lines {
             if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
             incr pins
-            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+            set pin [report_pin $name]
             if {![llength $pin]} {
                 set port [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
                 if {[llength $port]} continue

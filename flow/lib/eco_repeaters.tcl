@@ -7,6 +7,14 @@
 # of its routed path, where the placement allows a cell, takes it to about a quarter. The path is read from the
 # routed wire, since around the SRAM column it is up to twice the length that the pins' places suggest.
 
+# Find the pin of a report line. The brackets of a flat instance name are escaped and a bus pin's are kept: an
+# SRAM's A_DIN[62] escaped matched nothing (run trunk-3).
+proc report_pin {name} {
+    set slash [string last / $name]
+    set instance [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+    return [get_pins -quiet "$instance/[string range $name [expr {$slash + 1}] end]"]
+}
+
 # The routed wire of a net as a graph: a dict from each point "x y" (database units, layers merged) to a list of
 # neighbours and distances. Segments are split at every point that lies on them, so that a branch that meets
 # another segment in its middle joins it there.
@@ -266,7 +274,7 @@ proc insert_wire_repeater {net over_pins master repeater_name} {
         }
         if {$behind && [dict get $distance $point] >= $at} {
             set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+            set pin [report_pin $pin_name]
             if {![llength $pin]} {
                 error "eco: no pin $pin_name for the repeater on [$net getName]"
             }
@@ -303,7 +311,7 @@ proc repeat_long_nets {slew_limit margin min_length master prefix report} {
     set nets [dict create]
     foreach line $lines {
         if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        set pin [report_pin $name]
         if {![llength $pin]} continue
         set net [[sta::sta_to_db_pin $pin] getNet]
         if {$net eq "NULL" || [dict exists $::clock_rules [$net getName]]} continue
