@@ -7,9 +7,14 @@
 # of its routed path, where the placement allows a cell, takes it to about a quarter. The path is read from the
 # routed wire, since around the SRAM column it is up to twice the length that the pins' places suggest.
 
-# Find the pin of a report line. The brackets of a flat instance name are escaped and a bus pin's are kept: an
-# SRAM's A_DIN[62] escaped matched nothing (run trunk-3).
+# Find a pin by its name as a report prints it or as the database holds it. A flat instance name carries
+# brackets, bare in a report and escaped in the database, and a bus pin's brackets must stay bare: escaped, an
+# SRAM's A_DIN[62] matched nothing (run trunk-3).
 proc report_pin {name} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1} {
+        return $pin
+    }
     set slash [string last / $name]
     set instance [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
     return [get_pins -quiet "$instance/[string range $name [expr {$slash + 1}] end]"]
