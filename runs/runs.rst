@@ -306,3 +306,21 @@ stage did not produce the figure.
      - 
      - 0 router markers; 0 clock segments off Metal4 and Metal5; kit deck's metal and via tables clean
      - 
+   * - `trunk-3 <trunk_02_clock_pass_route.rst>`_
+     - rebuild-6's global-route database; route stage of 1be0ed1, ECO of dffdf34 (trial)
+     - clock pass, signal pass, ECO rounds 1 and 2, final layout, sign-off parasitics, slack, electrical, clocks, routing, lvs and antenna, own clock_trunk
+     - +0.334 (sign-off)
+     - 0 (sign-off)
+     - +0.097 fast (sign-off)
+     - 0
+     - 0 router markers; own clock_trunk PASS (0 segments off Metal4 and Metal5, least spacing 0.426 um)
+     - 84,768 / 60.9%
+   * - `rebuild-9 <rebuild_09_make_signoff.rst>`_
+     - clean clone of dffdf34, make signoff with --record, no restart (rebuild-7 of e3fe3ef and rebuild-8 of 05ba237 were stopped before their ECO)
+     - GDS, hand-off views, whole sign-off run (SIGNOFF PASS), own checks (0 failed) and release bars
+     - +0.334 (sign-off)
+     - 0 (sign-off)
+     - +0.097 fast (sign-off)
+     - 0
+     - 0 router markers; sign-off 0 open nets, 0 DRC markers; own clock_trunk PASS
+     - 85,014 / 60.9%
