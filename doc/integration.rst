@@ -7,18 +7,18 @@ constrain and test it, and describes the hand-off views. Ports and registers
 are specified in the interface specification, and the flow document derives
 the floorplan.
 
-The block is signed off by the project's sign-off command: run rebuild-6
+The block is signed off by the project's sign-off command: run rebuild-9
 ended with ``SIGNOFF PASS akita_cca: 28 passed``, the six other checks not
-applying to a run that is not a release. One of the project's own checks,
-the layer check of the clock nets above the leaf level, still fails; the
-release notes give its figure and cause. The release notes give the run and
-the files of each release. The figures in this note come from run rebuild-6
-unless another run is named. Rebuild-6 is a clean ``make signoff
-SIGNOFF_ARGS=--record RUN_NAME=rebuild-6`` on a fresh clone of commit
-966d0ad, with an empty build folder and an empty home directory. Setup is met
-by 0.281 ns at the slow corner and hold by 0.096 ns at the fast corner, in
-both modes. The sign-off reports of rebuild-6 are in
-``build/signoff/akita_cca`` of its build folder.
+applying to a run that is not a release. The project's own checks all
+passed on it, including the layer check of the clock nets above the leaf
+level. The release notes give the run and the files of each release. The
+hand-off views and the figures in this note come from run rebuild-9 unless
+another run is named. Rebuild-9 is a clean ``make signoff
+SIGNOFF_ARGS=--record RUN_NAME=rebuild-9`` on a fresh clone of commit
+dffdf34, with an empty build folder and an empty home directory, run once
+without a restart. Setup is met by 0.334 ns at the slow corner and hold by
+0.097 ns at the fast corner, in both modes. The sign-off reports quoted here
+are those of rebuild-9, in ``build/signoff/akita_cca`` of its build folder.
 
 ``make handoff`` writes the figures of the run that it reads to
 ``runs/handoff_figures.txt``, and each table below names its run and source.
@@ -27,7 +27,7 @@ Outline and pins
 ----------------
 
 The die is a rectangle of 2,042.88 x 1,459.08 um with the long side
-east-west (``outline`` in ``runs/handoff_figures.txt``, rebuild-6). The outline
+east-west (``outline`` in ``runs/handoff_figures.txt``, rebuild-9). The outline
 was fixed at RTL freeze (commit 26c7892), and the core lies 15.36 um inside it
 on the west and east edges and 15.12 um on the north and south edges.
 
@@ -37,7 +37,7 @@ layer, centre (x and y in um from the lower left corner of the outline), size
 and order along its edge. Orders count from north to south on the west and
 east edges and from west to east on the north and south edges.
 
-.. list-table:: Pin edges on rebuild-6 (from ``akita_cca_pins.csv``)
+.. list-table:: Pin edges on rebuild-9 (from ``akita_cca_pins.csv``)
    :header-rows: 1
 
    * - Edge
@@ -79,7 +79,7 @@ Supply
 ------
 
 The supply pins are the block's TopMetal1 straps, 4 um wide, which run
-north-south over the full height of the outline. The abstract of rebuild-6
+north-south over the full height of the outline. The abstract of rebuild-9
 has 26 ``VDD`` straps from x = 72.06 um and 27 ``VSS`` straps from
 x = 34.26 um, each net at a pitch of 75.6 um. Feed them from the chip's
 TopMetal2 straps, which run east-west across the block, with TopVia2 at every
@@ -88,8 +88,8 @@ crossing.
 The static IR-drop figure of the block assumes ideal supplies at the
 crossings with TopMetal2 straps every 100 um, at y = 65.12 um and every 100 um
 above it (``signoff/akita_cca_power.toml``, written by
-``scripts/power_sources.tcl`` from the final grid). On that assumption rebuild-6
-measured a worst drop of 0.230% on ``VDD`` and 0.389% on ``VSS`` at the
+``scripts/power_sources.tcl`` from the final grid). On that assumption rebuild-9
+measured a worst drop of 0.231% on ``VDD`` and 0.385% on ``VSS`` at the
 typical corner, against the block's share of 2%. The drop of the chip's grid
 to these points adds to the block's, so your share is 2% less the block's
 figure.
@@ -112,9 +112,9 @@ budgets count from), and the earliest and latest arrival (early and late
 delays with the grade's derates). The SRAM clock pins are left out, since
 they are clocked ahead of their channel registers on purpose (see the flow
 document). The shift mode gives the same figures as the functional mode on
-rebuild-6.
+rebuild-9.
 
-.. list-table:: Clock arrival on rebuild-6 (ns, from ``runs/handoff_figures.txt``)
+.. list-table:: Clock arrival on rebuild-9 (ns, from ``runs/handoff_figures.txt``)
    :header-rows: 1
 
    * - Clock
@@ -124,37 +124,37 @@ rebuild-6.
      - Latest
    * - ``clk_core``
      - slow
-     - 1.885
-     - 1.620
-     - 2.284
+     - 1.874
+     - 1.617
+     - 2.214
    * - ``clk_core``
      - typical
-     - 1.206
-     - 1.020
-     - 1.479
+     - 1.198
+     - 1.033
+     - 1.419
    * - ``clk_core``
      - fast
-     - 0.810
-     - 0.685
-     - 0.992
+     - 0.804
+     - 0.693
+     - 0.958
    * - ``clk_apb``
      - slow
-     - 0.568
-     - 0.504
+     - 0.570
+     - 0.507
      - 0.634
    * - ``clk_apb``
      - typical
-     - 0.357
-     - 0.315
+     - 0.359
+     - 0.319
      - 0.400
    * - ``clk_apb``
      - fast
-     - 0.239
-     - 0.209
+     - 0.240
+     - 0.213
      - 0.268
 
-Sign-off extracts its own parasitics and gave mean arrivals of 1.885, 1.206
-and 0.8265 ns for ``clk_core`` at the three corners on rebuild-6.
+Sign-off extracts its own parasitics and gave mean arrivals of 1.874, 1.198
+and 0.8203 ns for ``clk_core`` at the three corners on rebuild-9.
 
 Resets
 ------
@@ -232,8 +232,8 @@ project's order, with these values worked out:
   register that the project's SDC counts from. As the timer does with a
   reference register, the late arrival is taken for ``-max`` and the early
   one for ``-min``, added for inputs and subtracted for outputs. For the
-  sample inputs at the slow corner on rebuild-6 this gives ``-max`` 3.0 +
-  2.066 = 5.066 ns and ``-min`` 0 + 1.704 = 1.704 ns.
+  sample inputs at the slow corner on rebuild-9 this gives ``-max`` 3.0 +
+  2.053 = 5.053 ns and ``-min`` 0 + 1.694 = 1.694 ns.
 * The derates and limits are those of ``grade.tcl``: cell delays 1.1235 late
   (5% OCV times 7% aging) and 0.95 early, net delays 1.05 and 0.95, maximum
   transition 0.8 ns on data and 0.4 ns on clock paths, and fanout 8.
@@ -251,7 +251,7 @@ Eight chains are stitched by placement. Chain ``i`` runs from ``scan_in[i]``
 to ``scan_out[i]``. Shift runs at 25 MHz on both clocks with ``test_mode``
 and ``scan_en`` high.
 
-.. list-table:: Scan chains on rebuild-6 (``scan`` in ``runs/handoff_figures.txt``)
+.. list-table:: Scan chains on rebuild-9 (``scan`` in ``runs/handoff_figures.txt``)
    :header-rows: 1
 
    * - Chains
@@ -270,9 +270,9 @@ and ``scan_en`` high.
 Power
 -----
 
-On the sustained workload of the testbench, rebuild-6 measured 92.79 mW at
-the typical corner. Of this, 67.65 mW is internal, 25.13 mW switching and
-0.02 mW leakage power, and the clock network takes 34.65 mW.
+On the sustained workload of the testbench, rebuild-9 measured 92.80 mW at
+the typical corner. Of this, 67.69 mW is internal, 25.09 mW switching and
+0.02 mW leakage power, and the clock network takes 34.60 mW.
 
 Hand-off views
 --------------
@@ -284,10 +284,9 @@ with several corners loaded the fast model takes the slow clock-to-output.
 stage copies its manifest, with each file's SHA-256, the commit and the run,
 to ``runs/handoff_manifest.txt``. The commit is that of the checkout that ran
 the hand-off stage, with a note if its tree had changes, while the run name
-identifies the database. Rebuild-6's hand-off stage ran at commit 966d0ad
-within ``make signoff``, and once more at commit fc88b38, which only adds the
-step that takes the dates out of the GDS and SPEF; the committed manifest is
-that of the second, with no change in its tree. The views themselves are never
+identifies the database. Rebuild-9's hand-off stage ran at commit dffdf34
+within ``make signoff``, with no change in its tree, and the committed
+manifest is the one it wrote. The views themselves are never
 committed.
 
 .. list-table::
@@ -337,14 +336,14 @@ SPEF's ``*DATE`` a fixed text. The views of rebuild-5 and rebuild-6, two runs
 of the same flow from empty build folders, differed only in those dates, so with them taken
 out a rebuild of the same layout gives the same checksums.
 
-The netlist for simulation and timing keeps the antenna diodes (218 on
-rebuild-6), because the SPEF annotates their pins. ``write_abstract_lef`` gives
+The netlist for simulation and timing keeps the antenna diodes (254 on
+rebuild-9), because the SPEF annotates their pins. ``write_abstract_lef`` gives
 the outline, the signal pins, the supply straps as pins and a full
 obstruction on every layer that the block uses. The stage then drops the
 obstruction on TopMetal1, which covered the supply pins, drops the short
 copies of each strap end, marks the clock pins ``USE CLOCK`` and gives each
 signal pin the gate and diffusion area of the cells on its net, so that your
-antenna check sees them. Of the 762 signal pins of rebuild-6's abstract, 35
+antenna check sees them. Of the 762 signal pins of rebuild-9's abstract, 35
 reach no cell (``apb_pprot`` and ``ref_data[63:32]``, which the interface
 ignores) and get no area.
 
@@ -374,7 +373,7 @@ and the early clock of the grade, and the hold arcs the reverse. Compared arc
 by arc with a model written from the graded Liberty alone, before the stage
 replaces the clock-to-output tables, the clock-to-output delays at 10 fF are
 1.119 to 1.126 times longer at the slow corner, and the setup and hold arcs
-0.167 ns and 0.225 ns larger on average (rebuild-6, ``model`` in
+0.172 ns and 0.226 ns larger on average (rebuild-9, ``model`` in
 ``runs/handoff_figures.txt``).
 
 The models differ from the plain output of ``write_timing_model`` in three
@@ -427,7 +426,7 @@ mismatch in any of these comparisons:
 
 The model and flat slacks must agree within 30 ps, which is 0.4% of the
 7.5 ns period. It covers these differences, which were measured on the
-earlier run final-1 and have not been measured again on rebuild-6:
+earlier run final-1 and have not been measured again on rebuild-9:
 
 * The check arcs are scalars, taken at one input transition.
 * The scaled Liberty copies make the clock insertion delay up to 20 ps (about
@@ -437,12 +436,12 @@ earlier run final-1 and have not been measured again on rebuild-6:
 * The plain SDC and the flat run may pick different registers nearest the
   mean arrival, 7 ps apart at the slow corner.
 
-On the views of rebuild-6, in ``build/flow/handoff``, the check passed. It
+On the views of rebuild-9, in ``build/flow/handoff``, the check passed. It
 compared 1,448 port slacks in the functional mode and 34 in shift mode at each
 corner. The table gives the worst differences, model minus flat, with the
 port where each occurred.
 
-.. list-table:: Worst model-minus-flat slack on rebuild-6 (ns, from ``handoff_views``)
+.. list-table:: Worst model-minus-flat slack on rebuild-9 (ns, from ``handoff_views``)
    :header-rows: 1
 
    * - Mode
@@ -451,28 +450,28 @@ port where each occurred.
      - Hold
    * - func
      - slow
-     - -0.023 (``ref_valid``)
-     - -0.014 (``hall_in_data[98]``)
+     - -0.020 (``ref_valid``)
+     - -0.012 (``hall_in_data[98]``)
    * - func
      - typical
-     - +0.008 (``hall_in_data[110]``)
-     - -0.004 (``ref_valid``)
+     - -0.017 (``ref_valid``)
+     - -0.015 (``ref_valid``)
    * - func
      - fast
-     - +0.007 (``hall_in_data[120]``)
-     - +0.003 (``scan_out[4]``)
+     - +0.008 (``hall_in_data[120]``)
+     - +0.003 (``ref_ready``)
    * - shift
      - slow
-     - -0.008 (``scan_en``)
-     - -0.011 (``scan_in[0]``)
+     - -0.006 (``scan_en``)
+     - -0.009 (``scan_in[0]``)
    * - shift
      - typical
-     - +0.005 (``scan_in[0]``)
-     - +0.004 (``scan_out[0]``)
+     - -0.012 (``scan_en``)
+     - +0.015 (``scan_out[0]``)
    * - shift
      - fast
      - +0.006 (``scan_in[0]``)
-     - +0.003 (``scan_out[1]``)
+     - +0.003 (``scan_out[0]``)
 
 On the views of run final-1, a copy in which ``gate_cmd[17]`` was moved one
 Metal3 track south in the abstract

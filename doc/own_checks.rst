@@ -99,8 +99,10 @@ A run on the whole block takes about half a minute. On rebuild-6's final
 layout every routed segment keeps the rule, the closest at 0.426 um on Metal5.
 Five Metal4 patches fail at 0.302 to 0.328 um. Each is a 0.2 x 0.57 um
 ``TAPER`` patch at a via stack down to a cell pin, where the router keeps only
-the default rule. Note that the via metal of a trunk net itself is not
-measured.
+the default rule. On rebuild-9, whose clock-rule nets are routed in a pass of
+their own and held while the signals route, the check passed with no
+segment below the rule, the closest at 0.426 um on Metal5 and 0.435 um on
+Metal4. Note that the via metal of a trunk net itself is not measured.
 
 The walk follows STA's nets, and STA may name a net by a hierarchical alias
 (``u_pwm.g_group[0].u_group.shadow_clk``) that the flat layout database does
@@ -372,8 +374,8 @@ For example, the clock slew case is made and checked like this:
 the build and expects the check to pass on the clean copy and fail on the
 damaged one. The faults edit ``build/flow/6_final.*`` in that copy, which is
 the final stage of ``make signoff`` in its default build folder. A fault
-only fits a check that passes on the real layout, so ``clock_trunk``, which
-fails, has no fault. The first ``clock_slew`` fault weakened ``clock_root``
+only fits a check that passes on the real layout. ``clock_trunk`` failed up
+to rebuild-6 and has no fault yet, although it passes from rebuild-9 on. The first ``clock_slew`` fault weakened ``clock_root``
 at the fast corner; once the trunk was repeated the root drove two short
 loads, the check passed on the weakened copy and the release run of
 rebuild-2 reported the fault as not caught. The fault now weakens

@@ -1,8 +1,327 @@
 Release notes
 =============
 
-Release 1.0 of ``akita_cca`` is **signed off**: run rebuild-6, a clean
-``make signoff`` of commit 966d0ad, ended with::
+Release 1.1 of ``akita_cca`` is **signed off**: run rebuild-9, a clean
+``make signoff`` of commit dffdf34, ended with::
+
+    SIGNOFF PASS akita_cca: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+and every one of the project's own checks passed on the same run
+(``own: 0 failed``), ``clock_trunk`` among them. Setup (+0.334 ns) and hold
+(+0.097 ns) are met in every mode and corner, with no slew, capacitance or
+fanout miss, no DRC marker and no open net, and every clock net above the
+leaf level runs on Metal4 and Metal5 at double width and spacing.
+
+Release 1.1
+-----------
+
+Release
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Version
+     - 1.1
+   * - RTL
+     - frozen at commit 26c7892, unchanged since 1.0
+   * - Layout
+     - run rebuild-9, ``make signoff SIGNOFF_ARGS=--record RUN_NAME=rebuild-9`` on a
+       fresh clone of commit dffdf34 with an empty build folder and an
+       empty HOME, without a restart
+   * - Hand-off views
+     - ``make handoff`` inside the same run
+   * - Release commit
+     - the commit that adds these notes; it differs from dffdf34 only in
+       runs/, the documents and the README
+   * - Release 1.0
+     - commit 19e310e; check it out and run ``make signoff`` to build it
+       again (not repeated for this release)
+   * - Figures
+     - runs/signoff.csv, runs/rebuild_09_make_signoff.rst
+
+What changed against 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the routing of the clock-rule nets, the ECO's handling of them, the way
+the ECO finds report pins by name, the own clock checks and the documents
+changed. The RTL, the constraints, the tree
+and every stage before detailed routing have the same content as in 1.0,
+apart from one unused setting taken out of the block's settings file.
+
+- The clock-rule nets are routed first, in a pass of their own, with every
+  other net held and the routing range set to Metal4 and Metal5, so that the
+  router reaches each pin by a via stack and cannot use Metal2 or Metal3
+  (trials trunk-1 and trunk-2). The same pass protects them with antenna
+  diodes (33 in rebuild-9).
+- The signals are then routed in a session of their own around the clock
+  wires, which are held as fixed shapes grown by 0.21 um on Metal4 and
+  Metal5, so that other nets keep the rule's 0.42 um from them.
+- The ECO holds the clock-rule nets in the same way and routes only the nets
+  of changed cells. In 1.0 it routed all 568 clock-rule nets again in every
+  pass. No repair step may change a clock-rule net now, and the stage stops
+  if one does.
+- ``clock_trunk`` also measures the spacing of every Metal4 and Metal5
+  clock-rule segment to the nearest shape of another net, and fails below
+  the rule's 0.42 um (``tests/cases/clock_trunk/crowd_net.tcl`` shows it
+  failing).
+- The ECO finds a report's pin whether its name comes from a report or from
+  the database, with the brackets of bus pins and flat instance names in
+  either form. On the new layout the slew report listed an SRAM bus pin,
+  and a repeater's load was a flop with a bracketed name, and the ECO had
+  stopped on both (run trunk-3).
+- ``scripts/clock_groups.tcl`` reports the clock group means on a routed
+  layout's extraction (design review K3).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Sign-off figures are at the slow corner in the functional mode unless
+marked. Clock figures are from ``scripts/clock_groups.tcl`` on each run's
+final layout and slow extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (rebuild-6)
+     - 1.1 (rebuild-9)
+   * - Own ``clock_trunk``
+     - FAIL, 324 segments off Metal4 and Metal5 (739 um of Metal2, 1,687 um
+       of Metal3)
+     - PASS, no segment off Metal4 and Metal5; closest other net 0.426 um away (Metal5)
+   * - Setup
+     - +0.281 ns
+     - +0.334 ns
+   * - Hold, fast corner
+     - +0.096 ns
+     - +0.097 ns
+   * - Clock insertion of the core registers
+     - 0.724 to 2.094 ns
+     - 0.727 to 2.028 ns
+   * - Spread of the tap and gate group means
+     - 1.809 to 1.980 ns
+     - 1.816 to 1.953 ns
+   * - Clock skew at the ports
+     - 0.136 ns
+     - 0.109 ns
+   * - ECO rounds 1 and 2
+     - 22 min 20 s and 19 min 39 s
+     - 14 min 43 s and 13 min 28 s
+   * - Cells, placed and logic
+     - 84,983 and 62,433
+     - 85,014 and 62,433
+
+Views
+~~~~~
+
+``make handoff`` wrote the views into ``build/flow/handoff`` within the run,
+each corner in OpenROAD sessions of its own. runs/handoff_manifest.txt is the
+generated copy of their manifest with the full SHA-256 sums; the first 16
+digits are given here. The views are not committed. The own check
+``handoff_views`` read them back and passed: 762 of 762 pins agree, and the
+timing models' port slacks are within 20 ps of flat timing (``ref_valid``,
+setup), against a tolerance of 30 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256 (first 16 digits)
+   * - ``akita_cca.gds``
+     - 98,053,948
+     - ``6a88ca6d5dbe8f21``
+   * - ``akita_cca.lef``
+     - 153,960
+     - ``29999d1a822ba7f1``
+   * - ``akita_cca.v``
+     - 10,301,399
+     - ``00eb722d29ba3f9a``
+   * - ``akita_cca_fast_1p32V_m40C.spef``
+     - 91,994,699
+     - ``b0a60d55088d446b``
+   * - ``akita_cca_fast_1p32V_m40C_early.lib``
+     - 638,285
+     - ``16fd8cde691f56c4``
+   * - ``akita_cca_fast_1p32V_m40C_late.lib``
+     - 638,284
+     - ``3e798676b0ba7afc``
+   * - ``akita_cca_figures.txt``
+     - 6,453
+     - ``dd828a74d6103a1b``
+   * - ``akita_cca_func_fast_1p32V_m40C.sdc``
+     - 5,201
+     - ``4c77b5c57182887d``
+   * - ``akita_cca_func_slow_1p08V_125C.sdc``
+     - 5,202
+     - ``67e525996f7a7dd5``
+   * - ``akita_cca_func_typ_1p20V_25C.sdc``
+     - 5,199
+     - ``fe19d15e35fb1ade``
+   * - ``akita_cca_pg.v``
+     - 19,827,269
+     - ``110aa34d9115fd47``
+   * - ``akita_cca_pins.csv``
+     - 58,513
+     - ``47bbb88c4c037d6c``
+   * - ``akita_cca_shift_fast_1p32V_m40C.sdc``
+     - 5,186
+     - ``870821a91701fc29``
+   * - ``akita_cca_shift_slow_1p08V_125C.sdc``
+     - 5,186
+     - ``0371da410074bb69``
+   * - ``akita_cca_shift_typ_1p20V_25C.sdc``
+     - 5,184
+     - ``bb46933dad187241``
+   * - ``akita_cca_slow_1p08V_125C.spef``
+     - 91,908,807
+     - ``1e673e28eeb15aed``
+   * - ``akita_cca_slow_1p08V_125C_early.lib``
+     - 638,300
+     - ``b0dea35fffaf264c``
+   * - ``akita_cca_slow_1p08V_125C_late.lib``
+     - 638,299
+     - ``89f34e8a1a1249b5``
+   * - ``akita_cca_typ_1p20V_25C.spef``
+     - 91,926,374
+     - ``ca4337a88fc4ef56``
+   * - ``akita_cca_typ_1p20V_25C_early.lib``
+     - 638,296
+     - ``ae399c334b336a2c``
+   * - ``akita_cca_typ_1p20V_25C_late.lib``
+     - 638,295
+     - ``853f7d3b42c126de``
+
+What sign-off leaves unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off prints a note wherever a check leaves something out. These are the
+notes of rebuild-9, with what covers each item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Note
+     - What covers it
+   * - ``structure``
+     - 35 inputs that are listed are not read
+     - The configuration lists them (``apb_pprot`` and bits 63:32 of
+       ``ref_data``), which the interface defines as ignored. Nothing else
+       checks them.
+   * - ``equiv``, ``rtl``
+     - compared only with ``scan_en`` = 0, and the eight ``scan_out``
+       outputs are not compared
+     - The own ``scan_shift`` shifts every chain of the final netlist with
+       ``scan_en`` = 1. Capture through the scan muxes is not checked.
+   * - ``rtl``
+     - not a full proof: 3 of 31,180 compare points (``u_loop.vlim_c7[16]``,
+       ``u_recip.accumulator[15]``, ``u_recip.vlim[16]``) rest on 20,000
+       random cycles
+     - ``gatesim`` runs the bench on the synthesized and the final netlist.
+       No proof covers these three points.
+   * - ``electrical``
+     - antenna diodes count as capacitance, not as fanout
+     - Nothing.
+   * - ``crossings``
+     - the shift mode is not searched; an input that the SDC times against
+       a clock is taken as synchronous unless a crossing names it; structure
+       only, with Gray coding, pulse widths and the data's stability left to
+       the bench
+     - The bench runs APB traffic on its own clock with resets in mid-traffic
+       (doc/verification.rst) at one clock ratio. Gray coding and pulse
+       widths are checked by nothing.
+   * - ``corners``
+     - the kit's extraction rules are nominal only, and the slow and fast
+       corners scale their capacitance by 1.12 and 0.88
+     - Nothing. The flow's extraction uses the same scaling.
+   * - ``coverage``
+     - 7 points in constant functions, or in code that constants switch off,
+       are not counted
+     - Nothing. Constants keep these points from changing.
+   * - ``constrained``
+     - ``rst_apb_n`` and ``rst_core_n`` are timed by ``set_max_delay`` alone,
+       with no port budget
+     - The reset crossings are declared and pass ``crossings``.
+       doc/integration.rst gives the chip the 7.5 ns bound to meet.
+   * - ``routing``
+     - the router's checker skips some ``LEF58_ENCLOSURE`` rules
+     - ``drc`` runs the kit's deck on the GDS and passed.
+   * - ``routing``
+     - nets with a non-default rule are held to the LEF's spacing, not to
+       the rule's
+     - The own ``clock_trunk`` measures the rule's 0.42 um on every Metal4
+       and Metal5 clock-rule segment and passed.
+   * - ``power``
+     - activity comes from a run without cell delays, so glitch power is
+       left out
+     - Nothing.
+   * - ``ir``
+     - static, with ideal supplies at the feed points of power.sources
+     - Nothing at the block. The chip's grid and pads set the real drop.
+   * - ``lvs``, ``drc``
+     - the SRAM is a black box, not checked inside
+     - The kit's SRAM layout is used as delivered. Nothing checks inside it.
+   * - ``drc``
+     - density is not checked
+     - Nothing at the block. Density fill is left to the chip.
+   * - ``mutants``
+     - 17 mutants set aside by rule, without proof, and redrawn; each
+       changes only a RAM's idle pins, unused reads, the order of words, or
+       scan mode
+     - Nothing beyond the rule.
+   * - ``goals``
+     - the design's claimed sweep latency (142 cycles) is not judged
+     - The run itself measures 142 cycles, within the limit of 145.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run --release`` ran once on rebuild-9's layout, in the run's
+clone at commit dffdf34, from 21:28 to 21:47::
+
+    SIGNOFF PASS akita_cca: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+All six planted faults were caught, and the record check found rebuild-9's
+figures equal to runs/signoff.csv.
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure (run rebuild-9)
+     - State
+   * - Clock group balance (design review K3)
+     - tap and gate group means 1.816 to 1.953 ns on the routed layout
+     - The tree is balanced on the placement estimate. The planned balance
+       on global-route parasitics is not in, because this release left the
+       tree stage unchanged. Setup and hold are met with the spread.
+   * - A planted fault for ``clock_trunk``
+     - none among the six release faults
+     - The check passes now, so a fault would fit it, but the configuration
+       was not changed in this release. Its two bad inputs in
+       ``tests/cases/clock_trunk`` show it failing.
+
+Known weaknesses: each ECO round still takes 13 to 15 minutes, most of it in
+extraction and timing. The spacing part of ``clock_trunk`` does not measure
+the via metal of the clock-rule nets themselves, and its clock walk takes
+``clock_spine_column_net``, which carries the rule, for a leaf net, so that
+net's spacing is not measured by it.
+
+Release 1.0
+-----------
+
+Release 1.0 was not signed off, although these notes said so, because its
+own ``clock_trunk`` check failed on its run (324 segments) and a release
+counts as signed off only when SIGNOFF PASS and every own check pass on one
+run. Its run, rebuild-6, a clean ``make signoff`` of commit 966d0ad, ended
+with::
 
     SIGNOFF PASS akita_cca: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
@@ -12,7 +331,7 @@ with no slew, capacitance or fanout miss, no DRC marker and no open net.
 One of the project's own checks stays open; it is listed below.
 
 Release
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +354,7 @@ Release
      - runs/signoff.csv, runs/rebuild_06_make_signoff.rst
 
 Views
------
+~~~~~
 
 ``make handoff`` wrote the views into ``build/flow/handoff``, each corner in
 OpenROAD sessions of its own. runs/handoff_manifest.txt is the generated
@@ -123,7 +442,7 @@ timing models' port slacks agree with flat timing within 23 ps at every
 corner in both modes, against a tolerance of 30 ps.
 
 Reproduction
-------------
+~~~~~~~~~~~~
 
 The release commit differs from 966d0ad, the commit that rebuild-6 was
 cloned from, in its flow only by the hand-off step that takes the dates out
@@ -136,7 +455,7 @@ views byte for byte, but for the figures file, which names its run. A single
 has not been run. Stage times are in runs/rebuild_06_make_signoff.rst.
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 ``signoff run --release`` ran once on rebuild-6's layout, at commit
 966d0ad, from 10:47 to 11:07::
@@ -147,7 +466,7 @@ All six planted faults were caught, and the record check found rebuild-6's
 figures equal to runs/signoff.csv.
 
 Open items
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

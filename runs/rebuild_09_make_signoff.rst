@@ -1,5 +1,5 @@
 rebuild-9: make signoff from a clean checkout, the release run of 1.1
-====================================================================
+=====================================================================
 
 ``make signoff SIGNOFF_ARGS=--record RUN_NAME=rebuild-9`` ran on a fresh
 clone of commit dffdf34 with an empty build folder and an empty HOME,
@@ -151,5 +151,9 @@ read the 45 tap and gate groups' means from 1.816 to 1.953 ns (rebuild-6:
 ns (rebuild-6: 0.724 to 2.094 ns). The tree is unchanged, so the narrower
 spread comes from the clock wires alone.
 
-Not run in this run: nothing of ``make signoff`` was left out. The release
-bars ran afterwards (doc/release_notes.rst).
+Nothing of ``make signoff`` was left out. ``signoff run --release`` then
+ran once on the same layout, in the run's clone, from 21:28 to 21:47::
+
+    SIGNOFF PASS akita_cca: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+with all six planted faults caught and the record equal to runs/signoff.csv.

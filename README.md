@@ -1,12 +1,16 @@
 # Akita-CCA
 
-**Release 1.0 is signed off.** The reported run, rebuild-6 (a clean
-`make signoff` of commit 966d0ad), ends with `SIGNOFF PASS akita_cca: 28
-passed`: setup and hold are met in every mode and corner, with no slew,
-capacitance or fanout miss, no DRC marker and no open net. One of the
-project's own checks is still open: clock nets above the leaf level leave
-Metal4 and Metal5 in 324 segments (`clock_trunk`). signoff/pending lists it
-with its figure and cause.
+**Release 1.1 is signed off.** The reported run, rebuild-9 (a clean `make
+signoff` of commit dffdf34), ends with `SIGNOFF PASS akita_cca: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`, and every one of the
+project's own checks passes on the same run, `clock_trunk` with its new
+spacing report among them. Setup and hold are met in every mode and corner,
+with no slew, capacitance or fanout miss, no DRC marker and no open net, and
+every clock net above the leaf level runs on Metal4 and Metal5.
+
+The design counts as signed off only when one `make signoff` gives SIGNOFF
+PASS and every own check passes on that run. By that rule release 1.0
+(commit 19e310e, run rebuild-6) was not signed off, although its README and
+notes said so: its own `clock_trunk` failed with 324 segments.
 
 Akita-CCA is the coil current control array of a planar-motor amplifier
 controller. One block drives one 8x8 coil tile: every 12.5 us it takes 64
@@ -21,8 +25,8 @@ continuous-duty grade, as one flat level with eight 64x64 SRAMs.
 
 ![Final layout](runs/layout.png)
 
-The picture shows the final layout of run rebuild-6 (frozen RTL of commit
-26c7892, flow of commit 966d0ad), drawn from its GDS: standard cells in
+The picture shows the final layout of run rebuild-9 (frozen RTL of commit
+26c7892, flow of commit dffdf34), drawn from its GDS: standard cells in
 grey, the eight SRAMs in blue, the TopMetal1 supply straps in light yellow
 and the double-width clock wires in red. The control band is in the west,
 the column of SRAM pairs from the south edge with the estimator north of it,
@@ -39,9 +43,9 @@ the core 2,012.16 x 1,428.84 um, at 51.92% utilization.
 
 ## Targets and results
 
-Figures are from rebuild-6: `make signoff SIGNOFF_ARGS=--record
-RUN_NAME=rebuild-6` on a clean clone of commit 966d0ad with an empty build
-folder and an empty HOME (runs/rebuild_06_make_signoff.rst). Its sign-off
+Figures are from rebuild-9: `make signoff SIGNOFF_ARGS=--record
+RUN_NAME=rebuild-9` on a clean clone of commit dffdf34 with an empty build
+folder and an empty HOME (runs/rebuild_09_make_signoff.rst). Its sign-off
 figures are in runs/signoff.csv.
 
 | Target | Limit | Measured | Check |
@@ -53,76 +57,72 @@ figures are in runs/signoff.csv.
 | Mutants caught | 26 of 30, and 14 of 20 in control | 100% and 100% | sign-off `mutants` |
 | Bench on the synthesized and final netlists | all pass | 20 of 20 | sign-off `gatesim` |
 | Final netlist equal to the synthesized one and to the RTL | proved | pass | sign-off `equiv`, `rtl` |
-| Cells | locked ceiling 66,000 | 62,433 logic cells, 84,983 placed with tree, repair and port buffers | sign-off `size` |
+| Cells | locked ceiling 66,000 | 62,433 logic cells, 85,014 placed with tree, repair and port buffers | sign-off `size` |
 | Die area | 2,980,000 to 2,981,500 um2 | 2,980,725 um2 | sign-off `goals` |
 | Utilization, cells after scan plus SRAMs over the core | 52% | 51.92% (60.9% on the final layout) | own `floorplan_figures` |
-| Setup, every mode and corner | no negative slack | +0.281 ns at the slow corner, functional mode; met in every mode and corner | sign-off `slack` |
-| Hold, every mode and corner | no negative slack | +0.096 ns (fast corner) | sign-off `slack` |
-| Slew and capacitance | 0.8 ns, Liberty capacitance | none over; worst 0.729 ns at the slow corner | sign-off `electrical` |
+| Setup, every mode and corner | no negative slack | +0.334 ns at the slow corner, functional mode; met in every mode and corner | sign-off `slack` |
+| Hold, every mode and corner | no negative slack | +0.097 ns (fast corner) | sign-off `slack` |
+| Slew and capacitance | 0.8 ns, Liberty capacitance | none over; worst 0.763 ns at the slow corner | sign-off `electrical` |
 | Fanout and port buffers | 8 loads, every port buffered | pass | sign-off `electrical` |
 | Routing, LVS, parasitics | no open or short | pass | sign-off `routing`, `lvs`, `parasitics` |
 | DRC | clean | no marker | sign-off `drc` |
 | Antennas, IR drop, power | clean, drop within 2% | pass; 0.39% drop; 92.8 mW on the workload, typical corner | sign-off `antenna`, `ir`, `power` |
-| Clock skew at the ports, register clock slew at typical | 0.5 ns, 150 ps | pass; 0.136 ns; 104 ps | sign-off `clocks` |
+| Clock skew at the ports, register clock slew at typical | 0.5 ns, 150 ps | pass; 0.109 ns; 101 ps | sign-off `clocks` |
 | Clock tree slew, every pin, mode and corner | at most 0.4 ns | pass | own `clock_slew` |
-| Clock nets above the leaf level on Metal4 and Metal5 at double width | every net | 324 segments on Metal2 and Metal3 beyond 2 um of a pin | own `clock_trunk` (open) |
+| Clock nets above the leaf level on Metal4 and Metal5 at double width and spacing | every net, 0.42 um from other nets | pass; no segment off Metal4 and Metal5, closest other net 0.426 um | own `clock_trunk` |
 | Scan shift through all eight chains, four-state reset, no TopMetal2 | pass | pass (chains of 1,339 to 1,340 flops and 96) | own `scan_shift`, `four_state`, `topmetal2` |
-| Hand-off views read back at an integrating level | agree within 30 ps | pass, 762 of 762 pins, worst difference 23 ps | own `handoff_views` |
+| Hand-off views read back at an integrating level | agree within 30 ps | pass, 762 of 762 pins, worst difference 20 ps | own `handoff_views` |
 
 ## Status
 
-The verdict of rebuild-6 is
+The verdict of rebuild-9 is
 
     SIGNOFF PASS akita_cca: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-Closed since rebuild-4:
+and the own checks end with `own: 0 failed`.
 
-- Slew. rebuild-4 left 7 pins over 0.8 ns on two long nets whose drivers
-  were already at their largest size, one of them routed 2,900 um around
-  the SRAM column. The ECO now puts a repeater at the middle of the routed
-  path of each such net (three in rebuild-6), and no pin is over the limit
-  in any mode or corner.
+Closed in release 1.1:
 
-Closed before, and met again on rebuild-6: setup (+0.281 ns; -1.228 ns on
-rebuild-2), hold (+0.096 ns), DRC (no marker; the NW.b1 marker of rebuild-2
-is fixed by a 2.42 um SRAM keep-out), and every open net.
+- Own `clock_trunk`. Up to rebuild-6 the detailed router joined clock cells
+  a few rows apart directly on Metal2 and Metal3 (324 segments beyond 2 um
+  of a pin on rebuild-6). The clock-rule nets are now routed first, in a
+  pass of their own whose routing range is Metal4 and Metal5, so that each
+  pin is reached by a via stack, and they are held as fixed shapes while the
+  signals and the ECO route (doc/flow.rst, Clock rule). No clock-rule wire
+  leaves Metal4 and Metal5, and no other net comes closer than the rule's
+  0.42 um, which `clock_trunk` now measures too.
 
-Open:
+Met again on rebuild-9: setup, hold, slew, capacitance and fanout, DRC, LVS,
+antennas, IR drop and the own `clock_slew`.
 
-- Own `clock_trunk`: 324 segments of clock-rule nets still leave Metal4 and
-  Metal5 beyond 2 um of a pin, mostly short Metal2 and Metal3 joins between
-  clock cells a few rows apart that the detailed router takes off their
-  guides. Three different fixes have each left the class in place, so it
-  stays listed with its best figure and cause. Sign-off's clock checks
-  (slew, port skew) and the own `clock_slew` pass on the same tree.
+Open: the clock groups are still balanced on the placement estimate, and
+their means spread 1.816 to 1.953 ns on the routed layout (design review
+K3). Setup is met with that spread.
 
 ## Clean rebuild
 
-rebuild-6 ran `make signoff SIGNOFF_ARGS=--record RUN_NAME=rebuild-6` on a
-fresh clone of commit 966d0ad with an empty build folder and an empty HOME,
-with no restart. Grade, synthesis, floorplan and grid took 1 min 28 s,
-placement 7 min, the tree 2 min, global routing 11 min, detailed routing
-37 min, the two ECO rounds 22 and 20 min, the final stage and GDS 4 min,
-the hand-off views 6 min, `signoff run --record` 38 min (drc 2,262 s) and the own checks
-8 min (beside the release bars). rebuild-5, the same flow from another
-empty build folder (a clone of 1b38f17 brought to 966d0ad during its
-detailed routing, by a change of documents and the pending list only), gave
-the same verdict and sign-off figures, and views that differed only in the
-dates inside the GDS and SPEF. The hand-off stage now sets those dates to
-fixed values (fc88b38): run again on both builds, it gave the same bytes for
-every view but the figures file, which names its run.
+rebuild-9 ran `make signoff SIGNOFF_ARGS=--record RUN_NAME=rebuild-9` on a
+fresh clone of commit dffdf34 with an empty build folder and an empty HOME,
+with no restart. Grade, synthesis, floorplan and grid took 1 min, placement
+6 min, the tree 2 min, global routing 9 min, the clock pass 6 min, the
+signal pass with its extraction 31 min, the two ECO rounds 15 and 13 min,
+the final stage and GDS 3 min, the hand-off views 5 min, `signoff run
+--record` 33 min (drc 1,996 s) and the own checks 7 min, 2 h 11 min in all.
+runs/rebuild_09_make_signoff.rst has the stage figures.
 
-## Release 1.0
+## Release 1.1
 
 doc/release_notes.rst names the release commit, the run, the views with
-their checksums (runs/handoff_manifest.txt) and the open item. The views
-come from rebuild-6, the run that the table reports. `signoff run --release`
-ran once on the same layout:
+their checksums (runs/handoff_manifest.txt), what changed against release
+1.0, what sign-off leaves unchecked and the open items. The views come from
+rebuild-9, the run that the table reports. `signoff run --release` ran once on
+the same layout:
 
     SIGNOFF PASS akita_cca: 30 passed; not applicable: lock, frozen, rebuilt, levels
 
 All six planted faults were caught, and the record check found the run's
-figures equal to runs/signoff.csv.
+figures equal to runs/signoff.csv. Release 1.0 is commit 19e310e (run
+rebuild-6).
 
 ## Running
 
@@ -166,5 +166,5 @@ Python 3 and Tcl, and the IHP SG13G2 kit in `$PDK_ROOT`.
   measure.
 - doc/integration.rst: what you need to place, supply, clock and constrain
   the block, and the hand-off views.
-- doc/release_notes.rst: release 1.0, its views and open items.
+- doc/release_notes.rst: releases 1.1 and 1.0, their views and open items.
 - runs/: the table of runs and a record of each run that decided something.
