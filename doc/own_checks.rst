@@ -18,10 +18,11 @@ failure, never a pass.
      - Fails when
    * - ``clock_trunk.tcl``
      - routed database, func SDC, Liberty
-     - a clock net above the leaf level has wire off Metal4 and Metal5, or
-       Metal4 or Metal5 wire narrower than twice the layer width, more than
-       2 um from a pin, or any Metal4 or Metal5 wire closer to another net
-       than the spacing of its clock rule
+     - the clock nets above the leaf level differ from the nets that carry
+       the clock rule, such a net has wire off Metal4 and Metal5, or Metal4
+       or Metal5 wire narrower than twice the layer width, more than 2 um
+       from a pin, or any Metal4 or Metal5 wire, patch or via pad of it is
+       closer to another net than the clock rule's spacing
    * - ``clock_slew.tcl``
      - routed database, SDC of one mode, Liberty of one corner, SPEF or RC rules
      - any clock tree pin has a slew above 0.4 ns, a register clock pin has a
@@ -61,55 +62,91 @@ Clock trunk
 -----------
 
 ``clock_trunk.tcl`` walks each clock from its port through every cell whose
-output carries the clock in STA (buffers, inverters, clock gates and muxes). A
-net that drives a register or macro clock pin is a leaf net. Every other net is
-above the leaf level. For those nets the script decodes the routed wire and
-prints the length of each net by layer and width, with totals by layer and
-width. Vias are not counted.
+output carries the clock in STA (buffers, inverters, clock gates, delay
+cells). A net is above the leaf level when it drives at least one such cell,
+whatever else it drives, so a spine that also carries antenna diodes, a
+register or an SRAM clock pin stays in the set. The log names each net above
+the leaf level that has such other loads. A net that drives none of them is a
+leaf net.
 
-A wire segment is allowed off Metal4 and Metal5 only if it lies entirely within
-2 um of one of the net's pins, which covers the pin access from Metal1 and the
-clock port. The same allowance applies to the width rule. The width limit is
-twice the technology LEF's ``WIDTH`` of the layer (0.4 um on Metal4 and
-Metal5).
-
-The script also measures the spacing from every Metal4 and Metal5 segment of
-those nets to the nearest shape of another net on the same layer, edge to
-edge. A segment fails when it is below the spacing of the net's own
-non-default rule on that layer (0.42 um in ``clock_trunk``), and no pin
-allowance applies. The other shapes are the wires, router patches and via
-metal of other nets, the special wires and their vias (straps and the grid's
-DRC fill), block pins and obstructions, and the pins and obstructions of
-instances (the SRAM supply pins and ``OBS`` on Metal4). The router patches
-(DEF ``RECT``) of the trunk nets count as segments here, although the length
-table and the width rule do not read them. The check also fails if a trunk
-net has no rule, if the rule keeps less than twice the layer's LEF spacing, or
-if no shape was read on a layer.
-
-Only shapes within 2 um of a segment are compared, so a segment with nothing
-nearer is listed as ``over 2.0``. After the spacing of every segment and a
-table by layer, each violation gets its own line, placed on the segment's
-edge that faces the other shape:
+The walk's set is then compared with the nets that carry the non-default rule
+``clock_trunk`` in the database. Both sets are kept as database nets, because
+STA names some gated clock nets by a hierarchical alias
+(``u_pwm.g_group[0].u_group.shadow_clk``) that the flat database does not
+hold. The log gives both counts, and every net that is in one set and not the
+other fails with its own line:
 
 .. code-block:: text
 
-   clock_trunk: spacing clknet_0_clock_tap_pwm_1 Metal5 0.300 um to crowd_net at (1767.10, 384.08)
+   clock_trunk: net set clock_spine_control1_net is above the leaf level but carries no rule
 
-A run on the whole block takes about half a minute. On rebuild-6's final
-layout every routed segment keeps the rule, the closest at 0.426 um on Metal5.
-Five Metal4 patches fail at 0.302 to 0.328 um. Each is a 0.2 x 0.57 um
-``TAPER`` patch at a via stack down to a cell pin, where the router keeps only
-the default rule. On rebuild-9, whose clock-rule nets are routed in a pass of
-their own and held while the signals route, the check passed with no
-segment below the rule, the closest at 0.426 um on Metal5 and 0.435 um on
-Metal4. Note that the via metal of a trunk net itself is not measured.
+Every net of either set is measured. For each net the script decodes the
+routed wire and prints its length by layer and width, with totals by layer
+and width. A wire segment is allowed off Metal4 and Metal5, or narrower than
+twice the technology LEF's ``WIDTH`` of the layer (0.4 um on Metal4 and
+Metal5), only if it lies entirely within 2 um of one of the net's pins. This
+stub allowance covers the pin access from Metal1 and the clock port, and it
+applies to the layer and width rules only.
 
-The walk follows STA's nets, and STA may name a net by a hierarchical alias
-(``u_pwm.g_group[0].u_group.shadow_clk``) that the flat layout database does
-not hold. Up to run rebuild-2 the script looked each net up by that name and
-reported 17 gated clock nets as missing; it now keeps the database object of
-each net (``sta::sta_to_db_net``), so those nets are measured too (checked on
-eco-3's final layout: the 17 lines are gone, 343 segments remain).
+The spacing check measures every Metal4 and Metal5 shape of those nets to the
+nearest shape of another net on the same layer, edge to edge, against the
+rule's spacing (0.42 um on both layers). The shapes of a trunk net are its
+wire segments, the router's patches (DEF ``RECT``) and the metal of its own
+vias. A via pad that lies within 2 um of a pin belongs to the via stack down
+to that pin and is counted apart as a ``pin via``. Such a pad is
+minimum-width metal that cannot carry the double width, but it gets no
+spacing allowance. The signal route holds the clock-rule nets' via metal
+grown by the rule's extra spacing, as it holds their wire, so the pads keep
+the rule (see the table below). A pad that crowds another net below
+0.42 um therefore fails like any wire. Relief down to the kit's minimum metal
+spacing (rule Mn.b, 0.21 um) would be DRC-clean but would hide a router
+change that stopped keeping the clock rule's spacing at the pins.
+
+The other shapes are the wires, router patches and via metal of other nets,
+the special wires and their vias (straps and the grid's DRC fill), block pins
+and obstructions, and the pins and obstructions of instances (the SRAM supply
+pins and ``OBS`` on Metal4). The check also fails if the rule is missing or
+keeps less than twice the layer's LEF spacing, or if no shape was read on a
+layer.
+
+Only shapes within 2 um are compared, so a shape with nothing nearer is
+listed as ``over 2.0``. After the spacing of every shape and a table by layer
+and kind of shape (wire, patch, via, pin via), each violation gets its own
+line, placed on the edge that faces the other shape:
+
+.. code-block:: text
+
+   clock_trunk: spacing clknet_0_clock_tap_control1_1 Metal4 pin via 0.300 um to crowd_via at (437.28, 217.71)
+
+A run on the whole block takes about half a minute. On rebuild-9's final
+layout the walk and the rule give the same 568 nets, four of them spines
+with antenna diodes, and no shape is below the rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Wire
+     - Patch
+     - Via
+     - Pin via
+   * - Metal4
+     - 0.435 um
+     - 0.490 um
+     - 0.495 um
+     - 0.495 um
+   * - Metal5
+     - 0.426 um
+     - 0.540 um
+     - 0.540 um
+     - 0.539 um
+
+Up to rebuild-9 the walk called a net a leaf net as soon as one of its loads
+passed no clock on. It found 564 nets, and the four spines that carry the 33
+antenna diodes of the clock routing pass were neither measured nor compared.
+Via metal of the trunk nets was not measured either. On rebuild-6's final
+layout, before the clock pass, five Metal4 ``TAPER`` patches at via stacks
+down to cell pins failed at 0.302 to 0.328 um.
 
 .. code-block:: sh
 
@@ -338,7 +375,19 @@ file and the file to write.
      - ``clock_trunk/crowd_net.tcl``
      - a copy of the database with a new net ``crowd_net``, a 10 um wire at
        the default width laid 0.30 um from the middle of the longest Metal4
-       or Metal5 segment of one trunk net (``net=``)
+       or Metal5 segment of one trunk net (``net=``). With
+       ``net=clock_spine_control1_net``, a spine with 25 antenna diodes, it
+       shows that such a spine is measured.
+   * - ``clock_trunk``
+     - ``clock_trunk/strip_rule.tcl``
+     - a copy of the database with the clock rule taken off one net
+       (``net=``) and its wire left as routed
+   * - ``clock_trunk``
+     - ``clock_trunk/crowd_via.tcl``
+     - a copy of the database with a new net ``crowd_via``, a 1 um wire at
+       the default width laid 0.30 um from a pin via pad of one trunk net
+       (``net=``) on Metal4 (``layer=``), placed at least 0.42 um from that
+       net's wire and patches so that only via metal is crowded
    * - ``clock_slew``
      - ``clock_slew/weaken_buffer.tcl``
      - a copy of the database with one clock buffer (``inst=``) changed to

@@ -324,3 +324,12 @@ stage did not produce the figure.
      - 0
      - 0 router markers; sign-off 0 open nets, 0 DRC markers; own clock_trunk PASS
      - 85,014 / 60.9%
+   * - `trunk-4 <trunk_04_net_set.rst>`_
+     - own clock_trunk as corrected in this commit, on rebuild-9's final database (no layout change)
+     - own check only
+     - 
+     - 
+     - 
+     - 
+     - own clock_trunk PASS: 568 nets above the leaf level, 568 with the clock rule, 0 in one set only; least spacing 0.426 um with via metal measured
+     - 

@@ -2,7 +2,10 @@
 # Clock trunk layers and widths \
 exec env OWN_ARGS="$*" openroad -no_init -no_splash -exit "$0"
 
-# Wire on a clock net above the leaf level may leave Metal4 and Metal5 only this close to a pin.
+# Wire on a clock net above the leaf level may leave Metal4 and Metal5, or narrow, only this close to a pin.
+# The stub allowance is for the layer and width rules only. Every shape's spacing is held to the clock rule,
+# via pads of a pin's via stack included: the signal route keeps other nets that far from them, so they need
+# no relief down to the layers' own 0.21 um. They are counted apart as pin vias.
 set stub_um 2.0
 set trunk_layers {Metal4 Metal5}
 set width_factor 2.0
@@ -36,23 +39,38 @@ if {![$block designIsRouted 0]} {
   exit 1
 }
 
-# Walk each clock from its port through every cell whose output carries the clock
-set leaf_nets {}
+# Walk each clock from its port through every cell whose output carries the clock.
+# A net is above the leaf level when it drives at least one such cell, whatever else it drives (registers, antenna
+# diodes, SRAM clock pins). STA may name a net by a hierarchical alias that the flat database does not hold, so
+# each net is kept by its database name.
 set trunk_nets {}
+set leaf_nets {}
+set mixed_nets {}
 set db_nets [dict create]
+set visited [dict create]
 set queue {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set port [$block findBTerm [get_full_name $source]]
+    if {$port == "NULL" || [$port getNet] == "NULL"} {
+      puts "clock_trunk: FAIL, clock source [get_full_name $source] is not a connected block port"
+      exit 1
+    }
     lappend queue [get_nets [[$port getNet] getName]]
   }
 }
 while {[llength $queue]} {
   set queue [lassign $queue net]
-  set name [get_full_name $net]
-  if {$name in $leaf_nets || $name in $trunk_nets} {
+  set db_net [sta::sta_to_db_net $net]
+  if {$db_net == "NULL" || $db_net eq ""} {
+    puts "clock_trunk: FAIL, clock net [get_full_name $net] has no net in the database"
+    exit 1
+  }
+  set name [$db_net getName]
+  if {[dict exists $visited $name]} {
     continue
   }
+  dict set visited $name 1
   set next {}
   set sinks 0
   foreach load [get_pins -of_objects $net -filter "direction == input"] {
@@ -82,20 +100,63 @@ while {[llength $queue]} {
       incr sinks
     }
   }
-  if {$sinks} {
-    lappend leaf_nets $name
-  } else {
+  if {[llength $next]} {
     lappend trunk_nets $name
-    # STA may name a net by a hierarchical alias that the flat database does not hold, so keep its own net
-    dict set db_nets $name [sta::sta_to_db_net $net]
+    dict set db_nets $name $db_net
+    if {$sinks} {
+      lappend mixed_nets $name
+    }
+  } else {
+    lappend leaf_nets $name
   }
   lappend queue {*}$next
 }
-puts "clock_trunk: [llength $trunk_nets] nets above the leaf level, [llength $leaf_nets] leaf nets"
+puts "clock_trunk: walk finds [llength $trunk_nets] nets above the leaf level\
+  ([llength $mixed_nets] of them also drive registers, diodes or macro pins), [llength $leaf_nets] leaf nets"
+foreach name [lsort $mixed_nets] {
+  puts "clock_trunk: above the leaf level with other loads: $name"
+}
 if {![llength $trunk_nets]} {
   puts "clock_trunk: FAIL, no clock net above the leaf level found"
   exit 1
 }
+
+# Gather the nets that carry the clock rule
+set rule_name clock_trunk
+set rule [$block findNonDefaultRule $rule_name]
+if {$rule == "NULL"} {
+  puts "clock_trunk: FAIL, the database holds no non-default rule $rule_name"
+  exit 1
+}
+set rule_nets {}
+foreach net [$block getNets] {
+  set net_rule [$net getNonDefaultRule]
+  if {$net_rule != "NULL" && [$net_rule getName] eq $rule_name} {
+    lappend rule_nets [$net getName]
+    dict set db_nets [$net getName] $net
+  }
+}
+puts "clock_trunk: [llength $rule_nets] nets carry the rule $rule_name in the database"
+
+# Compare the two sets by database name
+set set_mismatches {}
+foreach name [lsort $trunk_nets] {
+  if {$name ni $rule_nets} {
+    set net_rule [[dict get $db_nets $name] getNonDefaultRule]
+    set held [expr {$net_rule == "NULL" ? "no rule" : "rule [$net_rule getName]"}]
+    lappend set_mismatches "$name is above the leaf level but carries $held"
+  }
+}
+foreach name [lsort $rule_nets] {
+  if {$name ni $trunk_nets} {
+    lappend set_mismatches "$name carries the rule $rule_name but is not above the leaf level"
+  }
+}
+puts "clock_trunk: [llength $set_mismatches] nets in one set and not the other"
+
+# Measure both sets, so that a net in only one of them is measured too
+set measured_nets [lsort -unique [concat $trunk_nets $rule_nets]]
+puts "clock_trunk: measuring [llength $measured_nets] nets"
 
 # The wire path iterator skips the router's patches (RECT), so they are read from the wire codes.
 # The code index of a patch is its junction id, and its four offsets from the last point follow it.
@@ -118,19 +179,57 @@ proc wire_patches {wire} {
   return $patches
 }
 
-# Measure every wire segment of the trunk nets
+# Read the spacing of the clock rule
+# The rule is held to twice the layer's LEF spacing, because a smaller value in the database would loosen this check.
 set tech [ord::get_db_tech]
+set problems {}
+set limits [dict create]
+foreach layer $trunk_layers {
+  set tech_layer [$tech findLayer $layer]
+  set layer_rule [$rule getLayerRule $tech_layer]
+  set spacing [expr {$layer_rule eq "NULL" ? 0 : [$layer_rule getSpacing]}]
+  dict set limits $layer $spacing
+  puts [format "clock_trunk: rule %s keeps %.3f um on %s" $rule_name [expr {double($spacing) / $dbu}] $layer]
+  if {$spacing < $spacing_factor * [$tech_layer getSpacing]} {
+    lappend problems [format "rule %s keeps %.3f um on %s, less than twice the layer spacing of %.3f um" \
+                        $rule_name [expr {double($spacing) / $dbu}] $layer [expr {double([$tech_layer getSpacing]) / $dbu}]]
+  }
+}
+
+proc via_boxes {via} {
+  global via_cache trunk_layers
+  if {![info exists via_cache($via)]} {
+    set boxes {}
+    foreach box [$via getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer in $trunk_layers} {
+        lappend boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set via_cache($via) $boxes
+  }
+  return $via_cache($via)
+}
+
+proc inside_any {boxes x0 y0 x1 y1} {
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 >= $bx0 && $y0 >= $by0 && $x1 <= $bx1 && $y1 <= $by1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Measure every wire segment of the measured nets, and keep their Metal4 and Metal5 shapes for the spacing check
+array set via_cache {}
 set violations {}
 set lengths [dict create]
 set trunk_segments {}
 set path [odb::dbWirePath]
 set shape [odb::dbWirePathShape]
-foreach name $trunk_nets {
+foreach name $measured_nets {
   set net [dict get $db_nets $name]
-  if {$net == "NULL" || $net eq ""} {
-    lappend violations "$name is not in the database"
-    continue
-  }
   set wire [$net getWire]
   if {$wire == "NULL"} {
     lappend violations "$name has no routed wire"
@@ -151,26 +250,33 @@ foreach name $trunk_nets {
   while {[$iterator getNextPath $path]} {
     while {[$iterator getNextShape $shape]} {
       set segment [$shape cget -shape]
+
+      # Keep the via metal, marking the pads of a pin's via stack
       if {[$segment isVia]} {
+        set via [$segment getTechVia]
+        if {$via eq "NULL"} {
+          set via [$segment getVia]
+        }
+        lassign [$segment getViaXY] x y
+        foreach part [via_boxes $via] {
+          lassign $part layer x0 y0 x1 y1
+          set box [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+          set kind [expr {[inside_any $pins {*}$box] ? "pin via" : "via"}]
+          lappend trunk_segments [list $name $layer {*}$box $kind]
+        }
         continue
       }
+
       set layer [[$segment getTechLayer] getName]
       set width [expr {min([$segment getDX], [$segment getDY])}]
       set length [expr {max([$segment getDX], [$segment getDY]) - $width}]
       dict incr lengths [list $name $layer $width] $length
       if {$layer in $trunk_layers} {
-        lappend trunk_segments [list $name [$net getName] $layer [$segment xMin] [$segment yMin] [$segment xMax] [$segment yMax]]
+        lappend trunk_segments [list $name $layer [$segment xMin] [$segment yMin] [$segment xMax] [$segment yMax] wire]
       }
 
       # Allow anything that lies within a pin's stub box
-      set near_pin 0
-      foreach box $pins {
-        lassign $box x0 y0 x1 y1
-        if {[$segment xMin] >= $x0 && [$segment yMin] >= $y0 && [$segment xMax] <= $x1 && [$segment yMax] <= $y1} {
-          set near_pin 1
-        }
-      }
-      if {$near_pin} {
+      if {[inside_any $pins [$segment xMin] [$segment yMin] [$segment xMax] [$segment yMax]]} {
         continue
       }
       set where [format "(%.2f, %.2f)" [expr {double([$segment xMin]) / $dbu}] [expr {double([$segment yMin]) / $dbu}]]
@@ -186,39 +292,7 @@ foreach name $trunk_nets {
   foreach patch [wire_patches $wire] {
     lassign $patch layer x0 y0 x1 y1
     if {$layer in $trunk_layers} {
-      lappend trunk_segments [list $name [$net getName] $layer $x0 $y0 $x1 $y1]
-    }
-  }
-}
-
-# Read the spacing of each trunk net's clock rule
-# A rule is held to twice the layer's LEF spacing, because a smaller value in the database would loosen this check.
-set problems {}
-set limits [dict create]
-set rules_read [dict create]
-foreach name $trunk_nets {
-  set net [dict get $db_nets $name]
-  if {$net == "NULL" || $net eq ""} {
-    continue
-  }
-  set rule [$net getNonDefaultRule]
-  if {$rule == "NULL"} {
-    lappend problems "$name carries no non-default rule, so its spacing cannot be judged"
-    continue
-  }
-  foreach layer $trunk_layers {
-    set tech_layer [$tech findLayer $layer]
-    set layer_rule [$rule getLayerRule $tech_layer]
-    set spacing [expr {$layer_rule eq "NULL" ? 0 : [$layer_rule getSpacing]}]
-    dict set limits $name $layer $spacing
-    if {[dict exists $rules_read [$rule getName] $layer]} {
-      continue
-    }
-    dict set rules_read [$rule getName] $layer $spacing
-    puts [format "clock_trunk: rule %s keeps %.3f um on %s" [$rule getName] [expr {double($spacing) / $dbu}] $layer]
-    if {$spacing < $spacing_factor * [$tech_layer getSpacing]} {
-      lappend problems [format "rule %s keeps %.3f um on %s, less than twice the layer spacing of %.3f um" \
-                          [$rule getName] [expr {double($spacing) / $dbu}] $layer [expr {double([$tech_layer getSpacing]) / $dbu}]]
+      lappend trunk_segments [list $name $layer $x0 $y0 $x1 $y1 patch]
     }
   }
 }
@@ -257,21 +331,6 @@ proc keep_shape {kind layer x0 y0 x1 y1 owner} {
   }
 }
 
-proc via_boxes {via} {
-  global via_cache trunk_layers
-  if {![info exists via_cache($via)]} {
-    set boxes {}
-    foreach box [$via getBoxes] {
-      set layer [[$box getTechLayer] getName]
-      if {$layer in $trunk_layers} {
-        lappend boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    set via_cache($via) $boxes
-  }
-  return $via_cache($via)
-}
-
 proc keep_via {kind via x y owner} {
   foreach part [via_boxes $via] {
     lassign $part layer x0 y0 x1 y1
@@ -282,15 +341,14 @@ proc keep_via {kind via x y owner} {
 # Mark the tiles around the trunk segments
 array set wanted {}
 array set tiles {}
-array set via_cache {}
 set shapes_read [dict create]
 foreach segment $trunk_segments {
-  lassign $segment name db_name layer x0 y0 x1 y1
+  lassign $segment name layer x0 y0 x1 y1
   foreach key [tiles_of $layer [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]] {
     set wanted($key) 1
   }
 }
-puts "clock_trunk: [llength $trunk_segments] trunk segments on [join $trunk_layers { and }] touch [array size wanted] tiles of $tile_um um"
+puts "clock_trunk: [llength $trunk_segments] trunk shapes on [join $trunk_layers { and }] touch [array size wanted] tiles of $tile_um um"
 
 # Bin the routed and special wires of every net
 set nets [$block getNets]
@@ -429,19 +487,17 @@ foreach layer $trunk_layers {
   }
 }
 
-# Measure each trunk segment against the shapes of other nets nearby
+# Measure each trunk shape against the shapes of other nets nearby
+set kinds {wire patch via {pin via}}
 set spacing_rows {}
 set spacing_violations {}
 set summary [dict create]
 set done 0
 foreach segment $trunk_segments {
-  lassign $segment name db_name layer x0 y0 x1 y1
+  lassign $segment name layer x0 y0 x1 y1 kind
   incr done
   if {$done % 1000 == 0} {
-    puts "clock_trunk: measured $done of [llength $trunk_segments] trunk segments"
-  }
-  if {![dict exists $limits $name $layer]} {
-    continue
+    puts "clock_trunk: measured $done of [llength $trunk_segments] trunk shapes"
   }
   set best -1
   foreach key [tiles_of $layer [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]] {
@@ -450,7 +506,7 @@ foreach segment $trunk_segments {
     }
     foreach other $tiles($key) {
       lassign $other ox0 oy0 ox1 oy1 owner
-      if {$owner eq $db_name} {
+      if {$owner eq $name} {
         continue
       }
       set distance [expr {hypot(max(0, $ox0 - $x1, $x0 - $ox1), max(0, $oy0 - $y1, $y0 - $oy1))}]
@@ -460,15 +516,15 @@ foreach segment $trunk_segments {
       }
     }
   }
-  dict incr summary $layer,segments
+  dict incr summary $layer,$kind,count
   set where [format "(%.2f, %.2f)" [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]
   if {$best < 0 || $best > $reach} {
-    lappend spacing_rows [list $name $layer $where none "over $reach_um"]
+    lappend spacing_rows [list $name $layer $kind $where none "over $reach_um"]
     continue
   }
-  lappend spacing_rows [list $name $layer $where [lindex $nearest 4] [format %.3f [expr {$best / $dbu}]]]
+  lappend spacing_rows [list $name $layer $kind $where [lindex $nearest 4] [format %.3f [expr {$best / $dbu}]]]
 
-  # Place the report between the segment and the nearest shape
+  # Place the report between the shape and the nearest shape of the other net
   lassign $nearest ox0 oy0 ox1 oy1 owner
   if {$ox0 <= $x1 && $x0 <= $ox1} {
     set x [expr {(max($x0, $ox0) + min($x1, $ox1)) / 2.0}]
@@ -481,13 +537,13 @@ foreach segment $trunk_segments {
     set y [expr {$oy1 < $y0 ? $y0 : $y1}]
   }
   set where [format "(%.2f, %.2f)" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  if {![dict exists $summary $layer,least] || $best < [dict get $summary $layer,least]} {
-    dict set summary $layer,least $best
-    dict set summary $layer,at "$name at $where"
+  if {![dict exists $summary $layer,$kind,least] || $best < [dict get $summary $layer,$kind,least]} {
+    dict set summary $layer,$kind,least $best
+    dict set summary $layer,$kind,at "$name at $where"
   }
-  if {$best < [dict get $limits $name $layer]} {
-    dict incr summary $layer,below
-    lappend spacing_violations [format "%s %s %.3f um to %s at %s" $name $layer [expr {$best / $dbu}] $owner $where]
+  if {$best < [dict get $limits $layer]} {
+    dict incr summary $layer,$kind,below
+    lappend spacing_violations [format "%s %s %s %.3f um to %s at %s" $name $layer $kind [expr {$best / $dbu}] $owner $where]
   }
 }
 
@@ -500,34 +556,46 @@ foreach key [lsort [dict keys $lengths]] {
   puts [format "%-40s %-8s %9.3f %11.2f" $name $layer [expr {double($width) / $dbu}] [expr {double($length) / $dbu}]]
   dict incr totals [list $layer $width] $length
 }
-puts "clock_trunk: totals over the nets above the leaf level"
+puts "clock_trunk: totals over the measured nets"
 foreach key [lsort [dict keys $totals]] {
   lassign $key layer width
   puts [format "%-40s %-8s %9.3f %11.2f" total $layer [expr {double($width) / $dbu}] [expr {double([dict get $totals $key]) / $dbu}]]
 }
 
-# Print the spacing of every trunk segment and the summary by layer
-puts "clock_trunk: spacing of each trunk segment to the nearest shape of another net"
-puts [format "%-40s %-8s %-22s %10s  %s" net layer segment "space um" nearest]
+puts "clock_trunk: [llength $violations] segments off [join $trunk_layers { and }] or below double width\
+  beyond $stub_um um of a pin"
+
+# Print the spacing of every trunk shape
+puts "clock_trunk: spacing of each trunk shape to the nearest shape of another net"
+puts [format "%-40s %-8s %-8s %-22s %10s  %s" net layer kind shape "space um" nearest]
 foreach row $spacing_rows {
-  lassign $row name layer where owner space
-  puts [format "%-40s %-8s %-22s %10s  %s" $name $layer $where $space $owner]
+  lassign $row name layer kind where owner space
+  puts [format "%-40s %-8s %-8s %-22s %10s  %s" $name $layer $kind $where $space $owner]
 }
-puts [format "%-8s %9s %9s %10s  %s" layer segments "below" "least um" where]
+
+# Print the summary by layer and kind of shape
+puts [format "%-8s %-8s %8s %7s %10s  %s" layer kind shapes below "least um" where]
 foreach layer $trunk_layers {
-  set count [expr {[dict exists $summary $layer,segments] ? [dict get $summary $layer,segments] : 0}]
-  set below [expr {[dict exists $summary $layer,below] ? [dict get $summary $layer,below] : 0}]
-  if {[dict exists $summary $layer,least]} {
-    set least [format %.3f [expr {[dict get $summary $layer,least] / $dbu}]]
-    set where [dict get $summary $layer,at]
-  } else {
-    set least -
-    set where "no shape within $reach_um um"
+  foreach kind $kinds {
+    set figures {}
+    foreach figure {count below} {
+      lappend figures [expr {[dict exists $summary $layer,$kind,$figure] ? [dict get $summary $layer,$kind,$figure] : 0}]
+    }
+    if {[dict exists $summary $layer,$kind,least]} {
+      set least [format %.3f [expr {[dict get $summary $layer,$kind,least] / $dbu}]]
+      set where [dict get $summary $layer,$kind,at]
+    } else {
+      set least -
+      set where "no shape within $reach_um um"
+    }
+    puts [format "%-8s %-8s %8d %7d %10s  %s" $layer $kind {*}$figures $least $where]
   }
-  puts [format "%-8s %9d %9d %10s  %s" $layer $count $below $least $where]
 }
 
 # Judge
+foreach mismatch $set_mismatches {
+  puts "clock_trunk: net set $mismatch"
+}
 foreach violation $violations {
   puts "clock_trunk: violation $violation"
 }
@@ -537,15 +605,19 @@ foreach violation $spacing_violations {
 foreach problem $problems {
   puts "clock_trunk: problem $problem"
 }
-if {[llength $violations] || [llength $spacing_violations] || [llength $problems]} {
-  set verdict "clock_trunk: FAIL, [llength $violations] segments off Metal4 and Metal5 or below double width, beyond $stub_um um of a pin,\
-    [llength $spacing_violations] Metal4 and Metal5 segments closer to another net than the clock rule's spacing"
-  if {[llength $problems]} {
-    append verdict ", [llength $problems] problems with the rule or the layout read"
+set failures [list [llength $set_mismatches] [llength $violations] [llength $spacing_violations] [llength $problems]]
+if {[tcl::mathop::+ {*}$failures]} {
+  lassign $failures mismatches off_rule crowded problem_count
+  set verdict "clock_trunk: FAIL, $mismatches nets in only one of the walk and the rule sets,\
+    $off_rule segments off [join $trunk_layers { and }] or below double width beyond $stub_um um of a pin,\
+    $crowded [join $trunk_layers { and }] shapes closer to another net than the rule's spacing"
+  if {$problem_count} {
+    append verdict ", $problem_count problems with the rule or the layout read"
   }
   puts $verdict
   exit 1
 }
-puts "clock_trunk: PASS, every net above the leaf level on [join $trunk_layers { and }] at double width\
-  and clear of other nets by its clock rule's spacing"
+puts "clock_trunk: PASS, [llength $measured_nets] nets above the leaf level carry the rule $rule_name,\
+  every one on [join $trunk_layers { and }] at double width and its wire and via metal clear of other nets\
+  by the rule's spacing"
 exit 0
