@@ -598,3 +598,133 @@ database holds 0 scan flops and 9470 plain ones, so it is not the
 scan-inserted netlist``, ``the scan database's core 0 0 0 0 differs from the
 final one``, ``utilization inf outside 0.52 +/- 0.03`` and ``FAIL, 3
 problems``.
+
+Power breakdown
+---------------
+
+Sign-off gives one power figure for the workload, with clock, sequential and
+combinational totals. ``power_breakdown.tcl`` splits that figure so that you
+can see where a change would save power. It loads a database, the typical
+Liberty, the functional SDC, the parasitics and an activity file in
+sign-off's format (``activity/activity.tcl`` of a power run), computes every
+cell's power with OpenSTA and sums it into these groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+   * - clock tree above the leaf level
+     - clock cells whose output net drives at least one cell that passes the
+       clock on (root, trunk, spines, gate drivers, the tree builder's inner
+       buffers)
+   * - clock leaf nets, tap and gate buffers
+     - clock cells whose output net drives only register and SRAM clock pins
+       and diodes, and every ``clock_tap_*`` and ``clock_gate_buffer*``
+   * - clock balance delay cells
+     - ``*_delay*`` cells in the clock tree
+   * - clock gates
+     - ``sg13g2_slgcp_1``
+   * - registers
+     - flops, with internal power split into a clock pin part and a data part
+   * - SRAMs
+     - the eight macros
+   * - hold buffers
+     - ``hold*``
+   * - repair and port buffers
+     - ``place*``, ``fanout*``, ``load_slew*``, ``max_cap*``, ``max_length*``,
+       ``wire*``, ``rebuffer*``, ``split*``, ``input*``, ``output*`` and the
+       ECO's ``eco_*_repeater_*``
+   * - other logic
+     - the rest, including tie cells
+
+A cell whose name fits no group fails the run. Wire switching power is charged
+to the driving cell, so a clock wire above the leaf level counts in the first
+group. The clock pin part of a register is its internal power computed a
+second time with every other pin at zero toggle rate and its duty kept.
+
+The same sums are given by unit. Registers, clock gates, SRAMs and tie cells
+carry their unit in their names. A clock cell belongs to a unit when every
+register it clocks is in that unit, and to ``clock (common)`` otherwise.
+Logic and buffer cells take the unit of the nearest registers in their fan-out
+cone, by majority where several are equally near, or of the nearest registers
+in their fan-in cone when the fan-out reaches only ports.
+
+The report also counts registers by unit: those behind a clock gate, and the
+ungated ones that hold, meaning their Q toggles in under 10% of their clock
+cycles. A holding register that reads its own Q within three logic levels
+before D is counted as reloading itself (an enable flop or a counter bit),
+and the synthesized enable flops are counted by name for comparison. The
+clock pin power of the holding registers is the most that gating them could
+save. The first 20 holding registers of each unit are listed by name.
+
+Run it from the root of the project whose layout you measure, because the SDC
+reads the grade files from ``build/flow/grade``. On a routed layout give the
+power run's SPEF and report:
+
+.. code-block:: sh
+
+   scripts/own/power_breakdown.tcl db=build/flow/6_final.odb \
+       lib=/opt/orfs/flow/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+       lib=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib \
+       sdc=constraints/akita_cca_func.sdc spef=RUN/parasitics/typ_1p20V_25C.spef \
+       activity=RUN/activity/activity.tcl signoff=RUN/report.json out=build/own/power_breakdown.txt
+
+The whole report goes to ``out``, with the per-cell tables beside it in
+``*_tables/``, and a summary is printed. The check fails when:
+
+- the total differs from sign-off's ``power_mw`` by more than 1%,
+- any clock pin (a register's or clock gate's ``CLK``, an SRAM's ``A_CLK``,
+  a clock buffer's input) is not named in the activity file, in which case
+  it refuses to report and names the first ten,
+- more than 5% of all pins are not named in the activity file,
+- a file is missing, an argument is not understood, a cell fits no group, or
+  a step stops.
+
+Use the same standard-cell Liberty as sign-off's power check, which reads the
+OpenROAD-flow-scripts platform copy (revision 0.1.3). With the kit's own
+revision 0.1.4 the same run gave 106.136 mW against sign-off's 104.968 mW,
+1.1% high, almost all of it switching power, and the check failed.
+
+Before routing, give ``estimate=placement`` or ``estimate=global_route``
+instead of ``spef`` and ``signoff``. The script then estimates wires with the
+flow's own layer fit and says that no comparison was made. The activity must
+come from the workload simulated on that stage's netlist over the same
+window. Sign-off's power check produces it when you point its ``stage``
+variable at the database (``-D stage=...``) with a configuration that carries
+the window. The simulation then runs and writes ``activity/activity.tcl``,
+but the check itself fails afterwards at extraction, because the database
+has no routed wire. On ``5_cts.odb`` the netlist could not be read until the
+nets that share a name with an instance were renamed, as the route stage
+does, in a copy of the database.
+
+The check does not prove that the activity is right. It takes sign-off's
+simulation as given, and that simulation has no cell delays, so glitch power
+is left out. The unit split of logic and buffers is a rule, not a
+measurement, and the clock pin part of a register depends on how the Liberty
+tables divide internal power between pins.
+
+On rebuild-9's final layout, with sign-off's power run over the window from
+118518.75 to 318558.75 ns, the total was 104.724 mW against sign-off's
+104.968 mW (-0.23%). ``runs/reports/rebuild9_power_breakdown.txt`` holds the
+group, unit and register tables. The clock network with the register clock
+pins takes 75.6 mW (72%), of which the leaf level alone takes 27.5 mW and
+the register clock pins 37.8 mW. Of the 9,470 registers, 3,008 are behind a
+clock gate, 1,282 ungated ones toggle often and 5,180 ungated ones hold, and
+their clock pins take 26.0 mW. Over the whole workload the total was
+92.692 mW against 92.799 mW (-0.11%).
+
+Two bad inputs are made by the scripts in ``tests/cases/power_breakdown/``.
+``strip_clock_pins.py`` copies an activity file without its ``CLK`` and
+``A_CLK`` lines. Given that copy of the windowed run's file, the check
+printed ``FAIL, refused, 9495 of 11419 clock pins keep the default
+activity``. ``scale_total.py`` copies a sign-off report with ``power_mw``
+raised by 5% (``--factor``). Given that copy, the check printed ``FAIL, total
+104.724 mW against sign-off's power_mw 110.216 mW, -4.98% (limit 1%)``. A
+missing activity file stopped the run with ``FAIL, cannot read activity=``.
+
+Before routing, the same windowed activity simulated on ``5_cts.odb`` (a copy
+with the clashing net names changed) annotated every pin of that netlist, and the
+check with ``estimate=placement`` gave 103.323 mW, 1.4 mW below the final
+layout. Most of the difference is in the repair and hold buffers that the
+later stages add (7.4 mW against 8.9 mW).

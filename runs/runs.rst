@@ -333,3 +333,12 @@ stage did not produce the figure.
      - 
      - own clock_trunk PASS: 568 nets above the leaf level, 568 with the clock rule, 0 in one set only; least spacing 0.426 um with via metal measured
      - 
+   * - `power-1 <power_01_window.rst>`_
+     - ``signoff run --only power`` on rebuild-9's final layout (dffdf34), whole run and the new power window
+     - power only
+     - 
+     - 
+     - 
+     - 
+     - power 92.80 mW over the whole run, 104.97 mW in the window (200,040 ns); own power_breakdown PASS at -0.23% of sign-off
+     - 

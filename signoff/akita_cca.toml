@@ -9,6 +9,26 @@ synth = "build/flow/1_synth.v"
 odb = "$stage.odb"
 gds = "$stage.gds"
 
+# Power in continuous duty: 16 update periods of 1,667 cycles (12.5 us) in the workload's steady sweeps,
+# from the end of its fourth sweep, when the estimator has run three whole passes, to the end of the twentieth
+[power]
+from_ns = 118518.75
+to_ns = 318558.75
+
+# Power recovery and the margins that it may not spend: 90% of release 1.1's 104.97 mW in this window
+# (run power-1), 2% of the period for setup and 0.05 ns for hold in every mode and corner
+[[goal]]
+figure = "power_mw"
+max = 94.47
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.15
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
+
 [[mode]]
 name = "func"
 sdc = ["constraints/akita_cca_func.sdc"]

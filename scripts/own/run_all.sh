@@ -69,5 +69,12 @@ check topmetal2 $PYTHON_EXE scripts/own/topmetal2.py $final.gds
 # Hand-off views read back as an integrating level would
 check handoff_views $PYTHON_EXE scripts/own/handoff_views.py $build/handoff --grade build/flow/grade --work build/own/handoff_views
 
+# Power by group and unit, on sign-off's windowed power run
+run=build/signoff/akita_cca
+check power_breakdown scripts/own/power_breakdown.tcl db=$final.odb \
+    lib=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib lib=$sram/lib/${macro}_typ_1p20V_25C.lib \
+    sdc=constraints/akita_cca_func.sdc spef=$run/parasitics/typ_1p20V_25C.spef activity=$run/activity/activity.tcl \
+    signoff=$run/report.json out=build/own/power_breakdown.txt
+
 echo "own: ${#failed[@]} failed${failed[*]:+: ${failed[*]}}"
 [ ${#failed[@]} -eq 0 ]
