@@ -756,8 +756,18 @@ Clocks
 APB request handshake, its held address and data, the core's response, the
 core-alive level and the interrupt, all through synchronizer wrappers or
 qualified holding registers. Clock gates (sg13g2_slgcp_1 behind the wrapper,
-test enable from ``scan_en``) stop the PWM shadow registers, the estimator
-and other idle register banks.
+test enable from ``scan_en``) stop the PWM shadow and active registers, the
+estimator lanes and the loop datapath while they are idle.
+
+The loop datapath gate opens on ``sweep_busy``, from the cycle after beat 0
+is accepted to row 7's shadow write, which is about 145 of every 1,667
+cycles in continuous duty. Every loop register without a reset sits behind
+it: the stage registers, the coupling window, the row staging and the
+multipliers. The stage valid bits, ``row_write``, the operand and bank
+selects and ``duty_shift`` stay on ``clk_core``, because they must follow
+``phase`` and the per-sweep values while the datapath holds. A stage's valid
+bit does not mark the stage idle, since both cycles of each coil share its
+multipliers, so the gate follows the whole sweep rather than the valid bits.
 
 Resets
 ~~~~~~
@@ -966,7 +976,8 @@ t+3 (the wrappers' capture registers, shared with every user). The estimator
 gives ``est_busy`` (level), ``est_overrun`` (pulse) and ``est_coil_cycles``
 (16 bits) with ``est_pass_done`` (pulse) to ``u_regs``.
 
-Loop and PWM. The loop gives ``row_write`` (pulse), ``row_index`` (3 bits)
+Loop and PWM. The loop takes ``sweep_busy`` from ``u_seq`` for its clock
+gate and ``sweep_begin`` from ``u_smp``, and gives ``row_write`` (pulse), ``row_index`` (3 bits)
 and ``row_duty`` (eight signed 13-bit words, ``logic signed [7:0][12:0]``,
 bridge 8 ``row_index`` + i in element i). ``u_recip`` gives ``floor_hold``
 (level, per sweep). The PWM takes ``sweep_start`` and ``init_busy``, and gives

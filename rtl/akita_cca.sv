@@ -379,11 +379,13 @@ module akita_cca
   cca_loop u_loop (
     .clk              (clk_core),
     .rst_n            (rst_n),
+    .test_en          (scan_en),
     .phase            (phase),
     .slot_valid       (slot_valid),
     .slot_coil        (slot_coil),
     .slot_current     (slot_current),
     .slot_arrived     (slot_arrived),
+    .sweep_busy       (sweep_busy),
     .sweep_begin      (sweep_begin),
     .fresh            (fresh),
     .standby          (standby),

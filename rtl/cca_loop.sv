@@ -5,6 +5,7 @@ module cca_loop
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_en,
   input  logic                     phase,
 
   // Slot dispatch, in the cycle of the phase-0 read
@@ -14,6 +15,7 @@ module cca_loop
   input  logic                     slot_arrived,
 
   // Sweep values
+  input  logic                     sweep_busy,
   input  logic                     sweep_begin,
   input  logic                     fresh,
   input  logic [7:0][15:0]         standby,
@@ -198,6 +200,20 @@ module cca_loop
   logic signed [25:0] ya_scaled;
   logic signed [12:0] duty_word;
 
+  // Gate the datapath clock outside the sweep. The stage valid bits, the
+  // selects and the row write stay on the free clock, because they must
+  // settle while the datapath holds. Every datapath register is written or
+  // read only between sweep_begin and the shadow write of row 7, which is
+  // exactly the sequencer's sweep_busy.
+  logic datapath_clk;
+
+  cca_clock_gate u_clock_gate (
+    .clk      (clk),
+    .enable   (sweep_busy),
+    .test_en  (test_en),
+    .gated_clk(datapath_clk)
+  );
+
   // Advance the stage valid bits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -209,7 +225,7 @@ module cca_loop
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     coil[1] <= slot_coil;
     current[1] <= slot_current;
     arrived[1] <= slot_arrived;
@@ -267,7 +283,7 @@ module cca_loop
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     vdt_negative <= -$signed({2'b00, vdt});
   end
 
@@ -300,7 +316,7 @@ module cca_loop
   assign phi_diff = 17'(im_c3) - 17'(ip_c3);
   assign phi_diff_scaled = 20'(phi_diff) <<< 3;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     error_c4 <= error_c3;
     kp_c4 <= gain_rdata[15:0];
     ki_c4 <= gain_rdata[31:16];
@@ -361,14 +377,14 @@ module cca_loop
     end
   end
 
-  cca_multiplier #(.A_WIDTH(17), .B_WIDTH(16)) u_mul0 (.clk(clk), .a(m0_a), .b(m0_b), .product(m0_p));
-  cca_multiplier #(.A_WIDTH(17), .B_WIDTH(16)) u_mul1 (.clk(clk), .a(m1_a), .b(m1_b), .product(m1_p));
-  cca_multiplier #(.A_WIDTH(17), .B_WIDTH(16)) u_mul2 (.clk(clk), .a(m2_a), .b(m2_b), .product(m2_p));
-  cca_multiplier #(.A_WIDTH(17), .B_WIDTH(16)) u_mul3 (.clk(clk), .a(m3_a), .b(m3_b), .product(m3_p));
-  cca_multiplier #(.A_WIDTH(18), .B_WIDTH(17)) u_mul4 (.clk(clk), .a(m4_a), .b(m4_b), .product(m4_p));
+  cca_multiplier #(.A_WIDTH(17), .B_WIDTH(16)) u_mul0 (.clk(datapath_clk), .a(m0_a), .b(m0_b), .product(m0_p));
+  cca_multiplier #(.A_WIDTH(17), .B_WIDTH(16)) u_mul1 (.clk(datapath_clk), .a(m1_a), .b(m1_b), .product(m1_p));
+  cca_multiplier #(.A_WIDTH(17), .B_WIDTH(16)) u_mul2 (.clk(datapath_clk), .a(m2_a), .b(m2_b), .product(m2_p));
+  cca_multiplier #(.A_WIDTH(17), .B_WIDTH(16)) u_mul3 (.clk(datapath_clk), .a(m3_a), .b(m3_b), .product(m3_p));
+  cca_multiplier #(.A_WIDTH(18), .B_WIDTH(17)) u_mul4 (.clk(datapath_clk), .a(m4_a), .b(m4_b), .product(m4_p));
 
   // Slide the coupling window, loading the standby changes at sweep start
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (sweep_begin) begin
       for (int i = 0; i < 8; i++) begin
         window[i] <= 16'd0;
@@ -383,7 +399,7 @@ module cca_loop
   end
 
   // Weight the applied-voltage step by the group's interval share
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     weighted_step_c5 <= 22'(voltage_step_c4) * $signed({15'd0, weight_c4});
     x_c5 <= x_c4;
     ve_c5 <= ve_c4;
@@ -408,7 +424,7 @@ module cca_loop
   assign ya = 24'(v2_c5) + 24'(weighted_step_c5 >>> 6);
   assign ya_scaled = 26'(ya) <<< 2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     partial_c6 <= sum_odd[35:0];
     x_c6 <= x_c5;
     ve_c6 <= ve_c5;
@@ -430,13 +446,13 @@ module cca_loop
   // Form the deadtime term, then both limited outputs, ahead of the limit step
   assign deadtime_term = ir_sign[5][0] ? $signed({2'b00, vdt}) : ir_sign[5][1] ? vdt_negative : 18'sd0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     deadtime_c6 <= deadtime_term;
   end
 
   assign vlim_signed = $signed({1'b0, vlim});
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     demand_c7 <= sum_even[36:5];
     integrator_sum_c7 <= integrator_sum;
     x_c7 <= x_c6;
@@ -456,7 +472,7 @@ module cca_loop
   assign vo_within = demand_low + deadtime_c7;
   assign vo_next = limit_high ? vo_high_c7 : limit_low ? vo_low_c7 : vo_within;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     vo_c8 <= vo_next;
     demand_c8 <= demand_c7[16:0];
     limit_flags[8] <= {limit_low, limit_high};
@@ -470,7 +486,7 @@ module cca_loop
   assign vc_minus_ve = 18'(vc_c8) - 18'(ve_c8);
   assign v1_next = ((vc_minus_ve >>> 2) > 18'sd8191) ? 14'sh1fff : ((vc_minus_ve >>> 2) < -18'sd8192) ? 14'sh2000 : 14'(vc_minus_ve >>> 2);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     v1_next_c[9] <= v1_next;
     integrator_sat_c9 <= integrator_sat_c8;
     integrator_sat_c10 <= integrator_sat_c9;
@@ -485,7 +501,7 @@ module cca_loop
   assign duty_low = (duty_raw < -34'(dmax_signed));
   assign duty_next = duty_high ? dmax_signed[15:0] : duty_low ? -dmax_signed[15:0] : duty_raw[15:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     duty_c11 <= duty_next;
     duty_flags_c11 <= {duty_low, duty_high};
     integrator_sat_c11 <= integrator_sat_c10;
@@ -496,13 +512,13 @@ module cca_loop
   assign hold_increment = ((limit_flags[11][0] | duty_flags_c11[0]) & error_sign[11][0]) | ((limit_flags[11][1] | duty_flags_c11[1]) & error_sign[11][1]);
   assign x_next = hold_int ? 20'sd0 : hold_increment ? x_c11 : integrator_sat_c11;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     x_next_c12 <= x_next;
     x_next_c13 <= x_next_c12;
   end
 
   // Carry the write-back fields
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     for (int s = 5; s <= 13; s++) begin
       im_c[s] <= im_c[s-1];
       v1_c[s] <= v1_c[s-1];
@@ -536,7 +552,7 @@ module cca_loop
   // Collect the row and hand the eighth duty straight from the multiplier
   assign duty_word = m4_p[28:16];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (valid[13] && coil[13][2:0] != 3'd7) begin
       staging[coil[13][2:0]] <= duty_word;
     end

@@ -15,6 +15,10 @@ set clock_repeater_cell sg13g2_buf_16
 set clock_trunk_segment 450.0
 set clock_spine_segment 450.0
 
+# Clock gates that hang on the band spines in place of taps, one copy for each group of their registers.
+# The trunk has no free load for another gate driver.
+set clock_spine_gates {u_loop.u_clock_gate.u_cell}
+
 # SRAM clock pins hang either on the column spine, one buffer ahead of the channel registers' taps (early),
 # or among the channel registers below the taps (leaf)
 set sram_clock_source early
@@ -347,6 +351,51 @@ proc restore_clock_cells {locations} {
     puts "clock: $moved clock cells put back where the trunk script placed them"
 }
 
+# Name the band of a pin by its x: control, column, corridor or pwm
+proc band_of {iterm} {
+    upvar #0 column_x0 column_x0 column_x1 column_x1 corridor_x1 corridor_x1
+    set x [lindex [pin_xy $iterm] 0]
+    if {$x < $column_x0} {
+        return control
+    } elseif {$x < $column_x1} {
+        return column
+    } elseif {$x < $corridor_x1} {
+        return corridor
+    }
+    return pwm
+}
+
+# Hang a copy of a clock gate on a spine net for one group of its registers, with a gate buffer below it.
+# The first group takes the gate itself. Copies share the enable and test enable, so they switch together.
+proc hang_gate_group {gate group spine_net name x} {
+    upvar #0 block block clock_gate_buffer_cell buffer_cell
+    set y [median_y $group]
+    if {[dict exists $::hung_gates [$gate getName]]} {
+        set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$name]
+        foreach pin {GATE SCE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        place_near $copy $x $y
+        [$copy findITerm CLK] connect $spine_net
+        set gated_net [odb::dbNet_create $block clock_gate_$name]
+        $gated_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $gated_net
+    } else {
+        dict set ::hung_gates [$gate getName] 1
+        set copy $gate
+        place_near $copy $x $y
+        [$copy findITerm CLK] disconnect
+        [$copy findITerm CLK] connect $spine_net
+        set gated_net [[$copy findITerm GCLK] getNet]
+        $gated_net setSigType CLOCK
+    }
+    set buffer [clock_buffer clock_gate_buffer_$name $buffer_cell [expr {$x + 3.0}] $y]
+    [$buffer findITerm A] connect $gated_net
+    set leaf_net [clock_net clock_gate_buffer_$name $buffer]
+    move_sinks $group $leaf_net
+    return $leaf_net
+}
+
 # Find the SRAM column, its channels and the bands
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
@@ -377,12 +426,17 @@ puts [format "clock: SRAM column x %.2f to %.2f, stack top %.2f, %d channels, co
 set clock_port [$block findBTerm clk_core]
 set port_net [$clock_port getNet]
 set gates {}
+set spine_gates {}
 set sram_pins {}
 set bands [dict create control {} column {} corridor {} pwm {}]
 foreach iterm [$port_net getITerms] {
     set master [[$iterm getInst] getMaster]
     if {[$master getName] eq "sg13g2_slgcp_1"} {
-        lappend gates [$iterm getInst]
+        if {[[$iterm getInst] getName] in $clock_spine_gates} {
+            lappend spine_gates [$iterm getInst]
+        } else {
+            lappend gates [$iterm getInst]
+        }
         continue
     }
     if {[$master isBlock]} {
@@ -404,6 +458,27 @@ dict for {band iterms} $bands {
     puts "clock: [llength $iterms] register clock pins in the $band band"
 }
 puts "clock: [llength $gates] clock gates, [llength $sram_pins] SRAM clock pins"
+
+# Sort the registers of the spine gates by band, keeping the area north of the SRAMs apart.
+# The SRAM channels have no free tap, so a spine gate may have no register there.
+set gated_pins [dict create]
+foreach gate $spine_gates {
+    set gated_clock [$gate findITerm GCLK]
+    foreach iterm [[$gated_clock getNet] getITerms] {
+        if {$iterm eq $gated_clock} continue
+        set band [band_of $iterm]
+        if {$band eq "column"} {
+            if {[lindex [pin_xy $iterm] 1] <= $stack_top + $sram_halo_y} {
+                error "clock: [$gate getName] clocks [$iterm getName] in an SRAM channel, where no tap is free"
+            }
+            set band north
+        }
+        dict lappend gated_pins $band [list $gate $iterm]
+    }
+}
+dict for {band entries} $gated_pins {
+    puts "clock: [llength $entries] registers behind spine gates in the $band band"
+}
 
 # Split the column registers between the channels and the area north of the SRAMs
 set column_pins [dict get $bands column]
@@ -433,7 +508,11 @@ set trunk [clock_net clock_trunk $root]
 
 # Run the trunk east along the middle of the die, with a spine driver for each band
 set trunk_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
-set control_count [expr {int(ceil([llength [dict get $bands control]] / double($clock_fanout * $clock_sinks_per_tap)))}]
+set control_pins [llength [dict get $bands control]]
+if {[dict exists $gated_pins control]} {
+    incr control_pins [llength [dict get $gated_pins control]]
+}
+set control_count [expr {int(ceil($control_pins / double($clock_fanout * $clock_sinks_per_tap)))}]
 set control_width [expr {$column_x0 - $core_x0}]
 set spines {}
 for {set index 0} {$index < $control_count} {incr index} {
@@ -446,23 +525,55 @@ for {set index 0} {$index < $control_count} {incr index} {
             lappend iterms $iterm
         }
     }
-    lappend spines [list control$index $x $iterms]
+    set gated {}
+    if {[dict exists $gated_pins control]} {
+        foreach entry [dict get $gated_pins control] {
+            set pin_x [lindex [pin_xy [lindex $entry 1]] 0]
+            if {$pin_x >= $x1 - $control_width / $control_count && ($pin_x < $x1 || $index == $control_count - 1)} {
+                lappend gated $entry
+            }
+        }
+    }
+    lappend spines [list control$index $x $iterms {} $gated {}]
 }
-lappend spines [list corridor [expr {$column_x1 + $corridor_width / 2}] [dict get $bands corridor] $north_pins]
-lappend spines [list pwm [expr {($corridor_x1 + $core_x1) / 2}] [dict get $bands pwm]]
+set gated_of [dict create corridor {} north {} pwm {}]
+dict for {band entries} $gated_pins {
+    dict set gated_of $band $entries
+}
+lappend spines [list corridor [expr {$column_x1 + $corridor_width / 2}] [dict get $bands corridor] $north_pins \
+    [dict get $gated_of corridor] [dict get $gated_of north]]
+lappend spines [list pwm [expr {($corridor_x1 + $core_x1) / 2}] [dict get $bands pwm] {} [dict get $gated_of pwm] {}]
 
 # Hang taps on each band spine, one for each group of registers from south to north.
 # The corridor spine also feeds the area north of the SRAMs through branches west on Metal5.
 set leaf_nets {}
 set trunk_loads 0
+set ::hung_gates [dict create]
 foreach spine $spines {
-    lassign $spine name x iterms branch_pins
+    lassign $spine name x iterms branch_pins gated gated_branch
     set driver [clock_buffer clock_spine_$name $clock_spine_cell $x $trunk_y]
     [$driver findITerm A] connect $trunk
     incr trunk_loads
     set spine_net [clock_net clock_spine_$name $driver]
+
+    # Hang the spine gates first, one copy for each group of their registers
+    set gate_groups 0
+    foreach {pins place suffix} [list $gated $x $name $gated_branch $column_x north_$name] {
+        set by_gate [dict create]
+        foreach entry $pins {
+            dict lappend by_gate [lindex $entry 0] [lindex $entry 1]
+        }
+        dict for {gate members} $by_gate {
+            set count [expr {int(ceil([llength $members] / double($clock_sinks_per_tap)))}]
+            foreach group [split_by_y $members $count] {
+                lappend leaf_nets [hang_gate_group $gate $group $spine_net ${suffix}_$gate_groups $place]
+                incr gate_groups
+            }
+        }
+    }
     set branch_count [expr {int(ceil([llength $branch_pins] / double($clock_sinks_per_tap)))}]
-    set count [expr {min($clock_fanout - $branch_count, int(ceil([llength $iterms] / double($clock_sinks_per_tap))))}]
+    set count [expr {min($clock_fanout - $branch_count - $gate_groups,
+        int(ceil([llength $iterms] / double($clock_sinks_per_tap))))}]
     set index 0
     foreach group [split_by_y $iterms $count] {
         set tap [clock_buffer clock_tap_${name}_$index $clock_tap_cell $x [median_y $group]]
@@ -482,7 +593,11 @@ foreach spine $spines {
         incr branch
     }
     puts "clock: spine $name at x [format %.2f $x], $index taps for [llength $iterms] registers,\
-        $branch branch taps for [llength $branch_pins]"
+        $branch branch taps for [llength $branch_pins], $gate_groups gate groups for\
+        [expr {[llength $gated] + [llength $gated_branch]}]"
+    if {$index + $branch + $gate_groups > $clock_fanout} {
+        error "clock: spine $name drives [expr {$index + $branch + $gate_groups}] loads, more than $clock_fanout"
+    }
 }
 
 # Feed the SRAM column from a spine along its west edge. The taps and SRAM buffers stand at the west end of each
