@@ -237,3 +237,82 @@ clock gates' enable setup at least 3.51 ns and hold 0.54 ns at the fast
 corner; SRAM input hold +0.050 ns fast and read-capture hold +1.32 ns fast
 after repair; shift hold +0.05 ns at the fast corner, including chain 7 on
 ``clk_apb`` (all on run ck-1, placement parasitics).
+
+Release 1.2 plan
+----------------
+
+The plan of release 1.2, power recovery in the clock on release 1.1's
+outline, was read before the work began against the requirements and the
+design as released in 1.1: ordinary operation, mode changes, and the timing
+and power budgets. Each finding gives the failing case and the fix in the
+plan. Runs are named as in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The tree stage hangs every clock gate on gate drivers off the trunk,
+       at most eight loads to a net. The trunk already drives five spine
+       drivers and three gate drivers, and the column spine four channel
+       taps and four SRAM buffers, so a new gate stops the stage with more
+       than eight loads on the trunk. A gate in the middle of a channel
+       would also cross the SRAMs.
+     - high
+     - The loop datapath gate hangs on the band spines in place of taps:
+       one copy of the gate for each group of about 250 of its registers,
+       at the spine, with a gate buffer beside it, so that no net has more
+       than eight loads. The tree stage stops if a gated register sits in
+       an SRAM channel, where no tap is free. Each enable's budget is taken
+       from the gate's clock arrival at the spine.
+     - Tree stage of g-1 (11 gate groups, every spine at most 8 loads,
+       trunk 8), enable setup at the slow corner; release run
+   * - P2
+     - Before routing there is no sign-off activity, and a power report
+       without annotation gives the clock pins below a gate the full clock
+       rate, so gating shows only its added cells.
+     - high
+     - Pre-route comparisons annotate every pin from a simulation of the
+       locked workload on the stage's netlist over the power window, and
+       the own ``power_breakdown`` refuses to report when clock pins keep
+       their default activity.
+     - ``tests/cases/power_breakdown`` (clock pins stripped, refused);
+       global-route comparison of g-2 against rebuild-9
+   * - P3
+     - ``power_mw`` averages the whole workload run, whose set-up, lead-in
+       and estimator settling keep the loop and the estimator idle for much
+       of it, while the product runs in continuous duty. A lever that pays
+       only in those phases would earn more on the figure than in the
+       field.
+     - medium
+     - A power window over 16 update periods of the steady sweeps, release
+       1.1 measured again in it, and the goal at 90% of that figure.
+     - power-1: 92.80 mW whole run, 104.97 mW in the window
+   * - P4
+     - The plan asked for +0.15 ns of setup and +0.05 ns of hold margin,
+       while only the power goal entered the configuration and SIGNOFF
+       PASS accepts a slack of zero, so a release could spend the margin on
+       power unseen.
+     - medium
+     - Goals on ``setup_slack_ns`` (at least 0.15 ns) and ``hold_slack_ns``
+       (at least 0.05 ns) beside the power goal. Cells are sized down for
+       power only on the routed extraction in the ECO.
+     - Release run's goals
+   * - P5
+     - The corrected trunk net set must be compared as database nets,
+       because STA names some gated clock nets by hierarchical aliases that
+       the flat database does not hold, and the spacing measure had no
+       stated allowance for the via pads at a pin, unlike the width check's
+       2 um.
+     - medium
+     - ``clock_trunk`` compares its walk with the nets that carry the clock
+       rule by database name and measures the trunk nets' own via metal,
+       with no allowance at pins (the least pad spacing is 0.495 um on
+       rebuild-9).
+     - trunk-4; ``tests/cases/clock_trunk`` (stripped rule, crowded via
+       pad, diode spine crowded)

@@ -454,6 +454,19 @@ of ``clk_core`` by band, and then places and connects the upper levels itself.
   middle of its registers and drives one ``sg13g2_buf_8`` beside it. The gates
   west and east of the column's middle hang on three gate drivers on the
   trunk.
+* The loop datapath gate, whose 2,249 registers spread over every band, is
+  a spine gate (``clock_spine_gates`` in ``clock_tree.tcl``), since the trunk
+  has no free load for another gate driver. Its registers are sorted by band
+  and split into groups of about 250 from south to north, like the taps'.
+  Each group gets its own copy of the gate, placed on the band's spine where
+  a tap would stand, with the same enable and test enable, and a
+  ``sg13g2_buf_8`` gate buffer beside it, which the tree builder takes as a
+  leaf root. The groups north of the SRAMs hang on the corridor spine beside
+  the branch taps. Spine gates and taps share the spine's 8 loads, and the
+  script stops if a spine would drive more, or if a gated register sits in
+  an SRAM channel, whose spine is full. Run g-1 gave 11 groups: 2 on control0
+  beside 4 taps, 5 on control1 beside 3 taps, 2 on the corridor spine beside
+  2 taps and 2 branch taps, and 2 on the PWM spine beside 3 taps.
 * The trunk is repeated every 450 um east of the root, and each spine every
   450 um north and south of its driver, with ``sg13g2_buf_16`` repeaters on
   the net's own line. Each load moves to the repeater of its own segment, so
@@ -707,10 +720,15 @@ router writes none when nothing overflows. If any overflow is left, it saves
 ``6_1_global_route_congested.odb`` for inspection, reports timing and stops
 with an error, so that detailed routing never starts on an overflowed
 design. Otherwise it measures the clock groups on the global routes
-(``reports/clock_latency_routed.txt``). It then repairs slew, capacitance
-and timing on the global-route parasitics (``repair_design``, then
-``repair_timing`` as after the tree) and routes the changed nets again
-incrementally. Design repair runs with the test controls free: with
+(``reports/clock_latency_routed.txt``). It then repairs slew and capacitance on the global-route parasitics
+(``repair_design``) and routes the changed nets again incrementally. Timing
+is repaired outside an incremental session (``repair_timing`` as after the
+tree), and the design is then routed globally again, in two rounds, so that
+the second round sees the first round's buffers on their routes. Inside an
+incremental session, every move that the resizer takes back also takes back
+the router's guides one by one, and with the gated loop datapath one
+endpoint held setup repair there for over 40 minutes (runs g-1 and g-2).
+The stage stops if the new global route overflows. Design repair runs with the test controls free: with
 ``scan_en`` held at 0 it passed over the scan-enable tree, whose
 ``sg13g2_buf_1`` fanout buffers, sized on the placement estimate, reached 2.2
 ns of slew on the routed layout of run rebuild-3. Setup repair can string dozens of ``rebuffer*`` cells in
