@@ -720,15 +720,15 @@ router writes none when nothing overflows. If any overflow is left, it saves
 ``6_1_global_route_congested.odb`` for inspection, reports timing and stops
 with an error, so that detailed routing never starts on an overflowed
 design. Otherwise it measures the clock groups on the global routes
-(``reports/clock_latency_routed.txt``). It then repairs slew and capacitance on the global-route parasitics
-(``repair_design``) and routes the changed nets again incrementally. Timing
-is repaired outside an incremental session (``repair_timing`` as after the
-tree), and the design is then routed globally again, in two rounds, so that
-the second round sees the first round's buffers on their routes. Inside an
-incremental session, every move that the resizer takes back also takes back
-the router's guides one by one, and with the gated loop datapath one
-endpoint held setup repair there for over 40 minutes (runs g-1 and g-2).
-The stage stops if the new global route overflows. Design repair runs with the test controls free: with
+(``reports/clock_latency_routed.txt``). It then repairs slew, capacitance
+and timing on the global-route parasitics (``repair_design``, then
+``repair_timing`` as after the tree) and routes the changed nets again
+incrementally. Setup repair here and in the ECO takes out no buffers
+(``-skip_buffer_removal``). Inside the incremental session, taking a buffer
+out of a large net reroutes the merged net, and a move that the resizer
+rejects then undoes the router's guides one at a time: with the gated loop
+datapath one endpoint held setup repair for over 40 minutes (runs g-1 and
+g-4), and without buffer removal the repair took about two minutes (g-5). Design repair runs with the test controls free: with
 ``scan_en`` held at 0 it passed over the scan-enable tree, whose
 ``sg13g2_buf_1`` fanout buffers, sized on the placement estimate, reached 2.2
 ns of slew on the routed layout of run rebuild-3. Setup repair can string dozens of ``rebuffer*`` cells in

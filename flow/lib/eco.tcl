@@ -203,14 +203,16 @@ repeat_long_nets 0.8 0.1 400 sg13g2_buf_8 eco_${eco_round}_repeater $build_dir/r
 # routes: without it, a trial on rebuild-3's routed layout stopped with RSZ-0074 on a resized driver's net
 global_route -end_incremental
 global_route -start_incremental
+# Setup repair takes out no buffers, as at global route, because a rejected removal inside the incremental session
+# undoes the router's guides one at a time.
 # The nets that repair makes have no parasitics until they are routed and extracted: in run eco-3, setup read
 # +0.050 ns before routing and -0.222 ns on the extraction, so setup is repaired with that much to spare.
-repair_timing -setup -setup_margin 0.25 -repair_tns 100
+repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.08
 set_mode shift
 repair_timing -hold -hold_margin 0.08
 set_mode func
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering -skip_buffer_removal
 report_slack "after repair, before routing"
 check_antennas
 if {[ant::antenna_violation_count]} {

@@ -85,32 +85,19 @@ report_slack "design repair"
 # here to the routed extraction on its worst path: its wires there carried up to 38% more capacitance than
 # estimated (Metal5 was estimated at half its extracted value), and its capture clock came 0.1 ns earlier than on
 # the global routes.
-# Timing is repaired outside an incremental routing session, and the design is then routed globally again, twice, so
-# that the second round sees the first round's buffers on their routes. Inside a session, each move that the
-# resizer takes back also takes back the router's guides one by one, and with the gated loop datapath a single
-# endpoint held setup repair for over 40 minutes (runs g-1 and g-2).
+# Setup repair takes out no buffers here. Inside the incremental session, taking a buffer out of a large net
+# reroutes the merged net, and each such move that the resizer rejects undoes the router's guides one at a time:
+# with the gated loop datapath one endpoint held setup repair for over 40 minutes (runs g-1 and g-4), while without
+# buffer removal it took about two minutes (g-5).
 set grt_setup_margin 0.1
-proc repair_timing_global {} {
-    upvar #0 build_dir build_dir grt_setup_margin grt_setup_margin
-    estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
-    repair_timing -hold -hold_margin 0.05
-    detailed_placement
-    set report $build_dir/reports/congestion_repaired.rpt
-    file delete -force $report
-    global_route -congestion_iterations 50 -congestion_report_file $report -allow_congestion
-    if {[file exists $report]} {
-        set file [open $report]
-        set overflow [regexp -all -line {^violation type} [read $file]]
-        close $file
-        if {$overflow} {
-            error "global route: $overflow congestion markers after timing repair, see $report"
-        }
-    }
-}
-repair_timing_global
-report_slack "first timing repair"
-repair_timing_global
+estimate_parasitics -global_routing
+lift_clock_rules
+global_route -start_incremental
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+restore_clock_rules
 
 # Take out any chain of rebuffer cells that setup repair strung on a side path, and repair again.
 # Removed inside the incremental session, the chain's routes broke the router's usage counts (GRT-0229).
@@ -119,10 +106,11 @@ if {[remove_buffer_chains 6]} {
     lift_clock_rules
     global_route -start_incremental
     repair_design_free
+    repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -skip_buffer_removal
+    repair_timing -hold -hold_margin 0.05
     detailed_placement
-    global_route -end_incremental
+    global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
     restore_clock_rules
-    repair_timing_global
     if {[remove_buffer_chains 6 0]} {
         error "global route: setup repair strung a rebuffer chain again"
     }
