@@ -342,3 +342,48 @@ stage did not produce the figure.
      - 
      - power 92.80 mW over the whole run, 104.97 mW in the window (200,040 ns); own power_breakdown PASS at -0.23% of sign-off
      - 
+   * - `g-1 <gate_01_loop_gate.rst>`_
+     - RTL and tree stage of e58b494, global-route stage of release 1.1
+     - tree; global route stopped in setup repair after over 40 minutes
+     - -0.004 (tree)
+     - 
+     - +0.050 fast (tree)
+     - 0
+     - 11 gate groups on the spines, 94 delay cells, 632 clock-rule nets
+     - 83,847 / 60.2%
+   * - `g-2 <gate_01_loop_gate.rst>`_
+     - g-1's tree; timing repair outside the incremental session (trial)
+     - global route
+     - -0.806
+     - 
+     - +0.030 fast
+     - 0
+     - power in the window at global route 81.97 mW (rebuild-9: 104.13 mW), own power_breakdown
+     - 
+   * - `g-3 <gate_01_loop_gate.rst>`_
+     - as g-2, two rounds (trial)
+     - global route
+     - -0.658
+     - 
+     - +0.021 fast
+     - 0
+     - 
+     - 
+   * - `g-4 <gate_01_loop_gate.rst>`_
+     - g-1's tree; incremental, four moves (trial)
+     - global route stopped in setup repair after iteration 320
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `g-5 <gate_01_loop_gate.rst>`_
+     - g-1's tree; incremental, ``-skip_buffer_removal`` (the flow of ca7d753)
+     - global route
+     - -0.160
+     - 
+     - -0.017 fast
+     - 0
+     - setup repair in about two minutes
+     - 
