@@ -194,6 +194,20 @@ proc upsize_slow_drivers {slew_limit margin rounds report} {
 remove_fillers
 set before [snapshot]
 lift_clock_rules
+
+# Keep the resizer off every cell on a clock-rule net. Setup repair resized a delay cell in front of a loop gate
+# copy on the control1 spine, which the held clock wires cannot follow (trial on g-5's routed layout).
+set clock_cells [dict create]
+dict for {name entry} $::clock_rules {
+    foreach iterm [[lindex $entry 0] getITerms] {
+        dict set clock_cells [[$iterm getInst] getName] [$iterm getInst]
+    }
+}
+dict for {name inst} $clock_cells {
+    $inst setDoNotTouch 1
+}
+puts "eco: [dict size $clock_cells] cells on clock-rule nets kept from the resizer"
+
 global_route -start_incremental
 set_mode func
 upsize_slow_drivers 0.8 0.1 4 $build_dir/reports/eco_${eco_round}_electrical.rpt
@@ -214,6 +228,9 @@ repair_timing -hold -hold_margin 0.08
 set_mode func
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering -skip_buffer_removal
 report_slack "after repair, before routing"
+dict for {name inst} $clock_cells {
+    $inst setDoNotTouch 0
+}
 check_antennas
 if {[ant::antenna_violation_count]} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
