@@ -195,18 +195,23 @@ remove_fillers
 set before [snapshot]
 lift_clock_rules
 
-# Keep the resizer off every cell on a clock-rule net. Setup repair resized a delay cell in front of a loop gate
-# copy on the control1 spine, which the held clock wires cannot follow (trial on g-5's routed layout).
+# Keep the resizer and the legalizer off every cell on a clock-rule net, which the held clock wires cannot follow.
+# The ECO moved a delay cell in front of a loop gate copy on the control1 spine (trial on g-5's routed layout).
 set clock_cells [dict create]
 dict for {name entry} $::clock_rules {
     foreach iterm [[lindex $entry 0] getITerms] {
         dict set clock_cells [[$iterm getInst] getName] [$iterm getInst]
     }
 }
+set locked_clock_cells {}
 dict for {name inst} $clock_cells {
     $inst setDoNotTouch 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked_clock_cells $inst
+    }
 }
-puts "eco: [dict size $clock_cells] cells on clock-rule nets kept from the resizer"
+puts "eco: [dict size $clock_cells] cells on clock-rule nets kept from the resizer, [llength $locked_clock_cells] locked"
 
 global_route -start_incremental
 set_mode func
@@ -255,6 +260,9 @@ while {$antennas && $rounds < 2} {
     set antennas [ant::antenna_violation_count]
 }
 release_nets $held_clocks
+foreach inst $locked_clock_cells {
+    $inst setPlacementStatus PLACED
+}
 check_antennas -report_file $build_dir/reports/eco_antenna.rpt
 set antennas [ant::antenna_violation_count]
 progress "antenna repair"
