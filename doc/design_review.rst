@@ -300,8 +300,9 @@ plan. Runs are named as in the run table.
        power unseen.
      - medium
      - Goals on ``setup_slack_ns`` (at least 0.15 ns) and ``hold_slack_ns``
-       (at least 0.05 ns) beside the power goal. Cells are sized down for
-       power only on the routed extraction in the ECO.
+       (at least 0.05 ns) beside the power goal. No cell is sized down for
+       power in release 1.2, because the loop gate alone met the power goal
+       at global route (g-2).
      - Release run's goals
    * - P5
      - The corrected trunk net set must be compared as database nets,

@@ -120,6 +120,16 @@ The Hall pass-through registers ``hall_in_valid`` and ``hall_in_data`` twice
 on ``clk_core``: what is sampled at edge t appears on the outputs after edge
 t+1. Both stages are reset to zero by the core reset.
 
+``scan_en`` is also the test enable of every clock gate in the core: the PWM
+groups' shadow and active banks, the estimator lanes and, from release 1.2,
+the loop datapath. With ``scan_en`` high every gate passes the clock, so
+that each scan chain shifts on every edge. In operation the gates open only
+while their bank works, which no port shows. The loop datapath's gate is
+open from the cycle after beat 0 of the sample stream is accepted until row
+7's duties are written to the PWM shadows, and the registers behind it hold
+their values between sweeps. Nothing that the ports, registers or memory
+windows show depends on those held values.
+
 APB
 ---
 
