@@ -387,3 +387,21 @@ stage did not produce the figure.
      - 0
      - setup repair in about two minutes
      - 
+   * - `g-6 <gate_02_route_eco_trial.rst>`_
+     - g-5's global routes; route stage and ECO of 505c6b5 by hand (trial)
+     - clock pass, signal pass, ECO rounds 1 and 2
+     - +0.093 (flow)
+     - 0 (flow)
+     - +0.080 fast (flow)
+     - 0
+     - 0 router markers, 0 antenna nets; first stopped in ECO round 1 on a moved clock cell, fixed by locking
+     - 85,400 / 61.3%
+   * - rebuild-10, rebuild-11
+     - clean clones of 8871435 and ca7d753 (rebuild-10) and e34b08e (rebuild-11), make signoff (stopped)
+     - stopped in placement, detailed route and the tree stage, each when a trial showed a fault ahead of it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
