@@ -11,6 +11,7 @@ set clock_leaf_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_fanout 8
 set clock_sinks_per_tap 250
 set clock_leaf_slew 0.2
+set clock_leaf_span 200.0
 set clock_repeater_cell sg13g2_buf_16
 set clock_trunk_segment 450.0
 set clock_spine_segment 450.0
@@ -271,6 +272,46 @@ proc split_clock_fanout {limit} {
         }
     }
     puts "clock: $added buffers added to keep every clock net within $limit loads"
+    return $added
+}
+
+# Give the far sinks of a leaf net a buffer of their own at their centre, fed from the net. The tree builder left two
+# loop registers 490 and 590 um north of their leaf buffer in the corridor's sparse gated group, and their clock
+# reached 272 ps of slew at the typical corner on the routed layout (trial g-6), against sign-off's 150 ps.
+proc split_clock_span {limit cell} {
+    upvar #0 block block
+    set added 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [pin_xy $driver] x0 y0
+        set far {}
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $driver} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || [string match sg13g2_buf_* [$master getName]] || [$master getName] eq "sg13g2_slgcp_1"} {
+                set leaf 0
+                break
+            }
+            lassign [pin_xy $iterm] x y
+            if {abs($x - $x0) + abs($y - $y0) > $limit} {
+                lappend far $iterm
+            }
+        }
+        if {!$leaf || ![llength $far]} continue
+        set x [expr {[tcl::mathop::+ {*}[lmap iterm $far {lindex [pin_xy $iterm] 0}]] / [llength $far]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap iterm $far {lindex [pin_xy $iterm] 1}]] / [llength $far]}]
+        set name clkspan_[$net getName]
+        set buffer [clock_buffer $name $cell $x $y]
+        [$buffer findITerm A] connect $net
+        move_sinks $far [clock_net $name $buffer]
+        incr added
+        puts [format "clock: %s has %d sinks beyond %.0f um of its driver, moved onto %s at (%.1f, %.1f)" \
+            [$net getName] [llength $far] $limit $name $x $y]
+    }
+    puts "clock: $added leaf nets split by span"
     return $added
 }
 

@@ -29,6 +29,7 @@ progress "leaf trees"
 restore_clock_cells $upper_cells
 lower_register_sinks $clock_fanout sg13g2_buf_4
 split_clock_fanout $clock_fanout
+split_clock_span $clock_leaf_span sg13g2_buf_4
 
 # Upsize the drivers of register clock pins that are slower than the leaf target at the slow corner
 set_propagated_clock [all_clocks]
