@@ -519,7 +519,14 @@ back after the builder. The builder also leaves a few registers on nets that
 drive its own buffers, where they arrive up to 0.25 ns before their group
 and the clock rule cannot apply. ``lower_register_sinks`` moves such
 registers onto a new ``sg13g2_buf_4`` leaf buffer of their own (24 registers
-on 19 nets in run ck-2).
+on 19 nets in run ck-2). Where a group's registers are sparse, the builder
+can also leave a register far from its leaf buffer: two loop registers in
+the corridor's loop-gate group sat about 600 um from it and reached 272 ps
+of clock slew at the typical corner on the routed layout of trial g-6.
+``split_clock_span`` therefore gives the register sinks of a leaf net that
+lie more than 200 um from its driver a ``sg13g2_buf_4`` of their own at
+their centre, fed from the net (10 nets on g-1's placement; not yet
+routed).
 
 The bands and the gated groups do not come out equal, because a gated group
 has the gate and its buffer in front of its leaf tree and the repeaters add

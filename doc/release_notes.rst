@@ -12,6 +12,79 @@ and every one of the project's own checks passed on the same run
 fanout miss, no DRC marker and no open net, and every clock net above the
 leaf level runs on Metal4 and Metal5 at double width and spacing.
 
+Release 1.1 remains the signed-off release. The work on release 1.2 has
+not cut a release, for the reason given in the next section.
+
+Release 1.2 work
+----------------
+
+Release 1.2 is to take power out of the clock on release 1.1's outline,
+floorplan, layers and grade, with the goals that the sign-off configuration
+now carries: at most 94.47 mW in the power window (90% of release 1.1's
+104.97 mW there, run power-1), setup at least +0.15 ns and hold at least
++0.05 ns in every mode and corner. The own ``power_breakdown`` chose the
+lever: the loop datapath took 28.1 of the window's 104.7 mW with none of its
+2,249 registers gated, although it works in about 145 of every 1,667
+cycles. It now has a clock gate on ``sweep_busy`` (commit e58b494), hung on
+the band spines in place of taps.
+
+The candidate layout is trial g-6 of commit 505c6b5. Its global and detailed
+routes equal those of the release run rebuild-12, which was stopped before
+sign-off once the candidate's sign-off run had failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal or limit
+     - 1.1 (rebuild-9)
+     - Candidate (g-6)
+   * - Power in the window
+     - at most 94.47 mW
+     - 104.97 mW
+     - 82.90 mW
+   * - Power over the whole workload
+     - 
+     - 92.80 mW
+     - not measured
+   * - Clock network with the register clock pins (own ``power_breakdown``)
+     - 
+     - 75.6 mW
+     - 58.5 mW
+   * - Setup, every mode and corner
+     - at least +0.15 ns
+     - +0.334 ns
+     - +0.233 ns
+   * - Hold, every mode and corner
+     - at least +0.05 ns
+     - +0.097 ns
+     - +0.076 ns
+   * - Register clock slew at the typical corner
+     - at most 150 ps
+     - 101 ps
+     - 272 ps at 2 pins
+   * - Registers behind a clock gate
+     - 
+     - 3,008 of 9,470
+     - 5,225 of 9,470
+   * - Delay cells and hold buffers
+     - 
+     - 55 and 555
+     - 94 and 893
+
+What is open:
+
+- The two register clock pins over 150 ps (signoff/pending). The tree
+  builder left two loop registers about 600 um from their leaf buffer in the
+  corridor's sparse loop-gate group. ``split_clock_span`` in the tree stage
+  now gives far sinks a buffer of their own; it has run through global routing
+  only (runs/gate_03_signoff_g6.rst).
+- The ECO rounds took 26 and 38 minutes on g-6, most of it in antenna
+  repair and the rerouting of the diodes' nets (runs/gate_02_route_eco_trial.rst).
+- The clock group balance on global-route parasitics (design review K3) is
+  still not in.
+- No planted release fault exercises ``clock_trunk``.
+
 Release 1.1
 -----------
 
@@ -308,11 +381,12 @@ Open items
        was not changed in this release. Its two bad inputs in
        ``tests/cases/clock_trunk`` show it failing.
 
-Known weaknesses: each ECO round still takes 13 to 15 minutes, most of it in
-extraction and timing. The spacing part of ``clock_trunk`` does not measure
-the via metal of the clock-rule nets themselves, and its clock walk takes
-``clock_spine_column_net``, which carries the rule, for a leaf net, so that
-net's spacing is not measured by it.
+Known weaknesses at release: each ECO round took 13 to 15 minutes, most of
+it in extraction and timing. The spacing part of ``clock_trunk`` did not
+measure the via metal of the clock-rule nets themselves, and its clock walk
+took the four spines that carry diodes for leaf nets. The corrected check
+measures both and passes on rebuild-9's layout with 568 of 568 nets (run
+trunk-4).
 
 Release 1.0
 -----------

@@ -405,3 +405,21 @@ stage did not produce the figure.
      - 
      - 
      - 
+   * - `g-6 sign-off <gate_03_signoff_g6.rst>`_
+     - final stage and GDS by hand on g-6's ECO database, whole ``signoff run`` with its own output folder (release candidate of 505c6b5)
+     - GDS, whole sign-off run (no hand-off views, no own checks)
+     - +0.233 (sign-off)
+     - 0 (sign-off)
+     - +0.076 fast (sign-off)
+     - 0
+     - power 82.90 mW in the window; clocks FAIL, register clock slew 272 ps at 2 pins (typical)
+     - 
+   * - rebuild-12
+     - clean clone of 505c6b5, make signoff with --record (stopped)
+     - stopped in its second ECO round, after its route and first ECO round had given g-6's figures, because g-6's sign-off failed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -1,6 +1,11 @@
 # Akita-CCA
 
-**Release 1.1 is signed off.** The reported run, rebuild-9 (a clean `make
+**Release 1.1 is signed off, and it remains the signed-off release.** The
+work on release 1.2, power recovery in the clock, has not cut a release:
+its candidate layout meets the new power, setup and hold goals but fails
+sign-off's register clock slew at two pins (see Release 1.2 work below).
+
+The reported run of release 1.1, rebuild-9 (a clean `make
 signoff` of commit dffdf34), ends with `SIGNOFF PASS akita_cca: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`, and every one of the
 project's own checks passes on the same run, `clock_trunk` with its new
 spacing report among them. Setup and hold are met in every mode and corner,
@@ -99,6 +104,41 @@ Open: the clock groups are still balanced on the placement estimate, and
 their means spread 1.816 to 1.953 ns on the routed layout (design review
 K3). Setup is met with that spread.
 
+## Release 1.2 work
+
+Release 1.2 takes power out of the clock on the same outline. The
+sign-off configuration now has a power window of 16 update periods of the
+workload's steady sweeps (run power-1: release 1.1 draws 104.97 mW in it
+against 92.80 mW over the whole run) and goals on power (at most 94.47 mW,
+90% of 104.97), setup (at least +0.15 ns) and hold (at least +0.05 ns). The
+own `power_breakdown` splits sign-off's figure by group and unit, and on
+release 1.1 it put 28.1 mW in the loop datapath, whose 2,249 registers were
+clocked in every cycle while the loop works in about 145 of every 1,667.
+
+The loop datapath now has a clock gate on `sweep_busy`, hung on the band
+spines in place of taps (commit e58b494). The candidate layout, trial g-6
+of commit 505c6b5, whose routing equals that of the release run rebuild-12,
+gave on sign-off (runs/gate_03_signoff_g6.rst):
+
+| Figure | Goal | 1.1 (rebuild-9) | Candidate (g-6) |
+|---|---|---|---|
+| Power in the window | at most 94.47 mW | 104.97 mW | 82.90 mW |
+| Setup, every mode and corner | at least +0.15 ns | +0.334 ns | +0.233 ns |
+| Hold, every mode and corner | at least +0.05 ns | +0.097 ns | +0.076 ns |
+| Register clock slew at typical | at most 150 ps | 101 ps | 272 ps at 2 pins |
+| Registers behind a clock gate | | 31.8% | 55.2% |
+
+The two pins are loop registers that the tree builder left about 600 um
+from their leaf buffer in the corridor's sparse loop-gate group. The tree
+stage now gives such far sinks a buffer of their own (`split_clock_span`),
+which has been run through global routing only, so both pins are listed in
+signoff/pending. The trials also found and fixed a stall of setup repair in
+the incremental routing session (runs g-1 to g-5) and an ECO stop on a
+clock cell moved by the antenna repair (g-6). The corrected `clock_trunk`
+passes on release 1.1's layout with 568 of 568 clock-rule nets (trunk-4),
+so 1.1 stays signed off. rebuild-12 was stopped before sign-off because
+its candidate fails as g-6 does.
+
 ## Clean rebuild
 
 rebuild-9 ran `make signoff SIGNOFF_ARGS=--record RUN_NAME=rebuild-9` on a
@@ -148,7 +188,8 @@ folder outside the checkout.
 
 The project needs the installed `signoff` command, which is the project's
 sign-off and is configured in signoff/akita_cca.toml with the locked limits
-in signoff/akita_cca.limits.toml. It also uses Yosys (with read_slang),
+in signoff/akita_cca.limits.toml. Its power check reads the typical Liberty of OpenROAD-flow-scripts'
+platform in `$FLOW_HOME`, which the own `power_breakdown` reads too. It also uses Yosys (with read_slang),
 OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, make,
 Python 3 and Tcl, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
@@ -166,5 +207,6 @@ Python 3 and Tcl, and the IHP SG13G2 kit in `$PDK_ROOT`.
   measure.
 - doc/integration.rst: what you need to place, supply, clock and constrain
   the block, and the hand-off views.
-- doc/release_notes.rst: releases 1.1 and 1.0, their views and open items.
+- doc/release_notes.rst: releases 1.1 and 1.0, their views and open items,
+  and the state of the release 1.2 work.
 - runs/: the table of runs and a record of each run that decided something.
