@@ -90,3 +90,7 @@ tables for each mode and corner (``timing/MODE/CORNER/sta.tsv`` of the run).
 The power breakdown of the layout is in ``g6_power_breakdown.txt`` in
 runs/reports: the clock network with the register clock pins fell from
 75.6 to 58.5 mW, and ``u_loop`` from 28.1 to 8.8 mW.
+
+``layout_g6.png`` in runs/ is the candidate's GDS drawn by
+``scripts/layout_picture.py`` (cells grey, SRAMs blue, supply straps light
+yellow, clock-rule wires red). The README's picture stays release 1.1's.
