@@ -87,7 +87,7 @@ $(BUILD_DIR)/4_place.odb: $(STAMPS)/place.hash
 BACK_SESSION := flow/lib/open_corners.tcl flow/lib/stage_report.tcl flow/akita_cca/setup.tcl $(GRADE_DIR)/grade.tcl
 cts: $(BUILD_DIR)/5_cts.odb
 
-$(STAMPS)/cts.hash: $(BUILD_DIR)/4_place.odb flow/lib/cts.tcl flow/lib/buffer_chains.tcl flow/lib/clock_latency.tcl flow/akita_cca/clock.tcl \
+$(STAMPS)/cts.hash: $(BUILD_DIR)/4_place.odb flow/lib/cts.tcl flow/lib/buffer_chains.tcl flow/lib/clock_levels.tcl flow/lib/clock_latency.tcl flow/akita_cca/clock.tcl \
 		flow/akita_cca/clock_tree.tcl $(BACK_SESSION) $(CONSTRAINTS) FORCE
 	$(stamp)
 

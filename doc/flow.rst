@@ -525,8 +525,21 @@ the corridor's loop-gate group sat about 600 um from it and reached 272 ps
 of clock slew at the typical corner on the routed layout of trial g-6.
 ``split_clock_span`` therefore gives the register sinks of a leaf net that
 lie more than 200 um from its driver a ``sg13g2_buf_4`` of their own at
-their centre, fed from the net (10 nets on g-1's placement; not yet
-routed).
+their centre. The new buffer is a sibling of the leaf buffer, fed from the
+leaf buffer's own input net, so the far sinks keep their level; only where
+the leaf net's driver is not a buffer, or its input net already has eight
+loads, is it fed from the leaf net, and the near sinks then get a buffer of
+their own too. A first version fed it from the leaf net beside the
+registers: that net then drove a buffer and registers, so the corrected
+``clock_trunk`` walk would count it above the leaf level while the tree
+stage, which puts the clock rule only on nets that drive clock-passing cells
+alone, left it without the rule, and the check would have failed on every
+split net. ``check_clock_levels`` (``flow/lib/clock_levels.tcl``) now stops
+the tree stage, naming the net, on any clock net that drives both
+clock-passing cells and other loads, after the splits and again before the
+rule goes on; ``tests/cases/clock_levels/mixed_net.tcl`` hangs a buffer on
+a leaf net of the tree database and shows it failing. In run grt-sib, all
+10 split nets of g-1's placement got a sibling.
 
 The bands and the gated groups do not come out equal, because a gated group
 has the gate and its buffer in front of its leaf tree and the repeaters add

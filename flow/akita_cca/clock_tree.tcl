@@ -275,10 +275,15 @@ proc split_clock_fanout {limit} {
     return $added
 }
 
-# Give the far sinks of a leaf net a buffer of their own at their centre, fed from the net. The tree builder left two
-# loop registers 490 and 590 um north of their leaf buffer in the corridor's sparse gated group, and their clock
-# reached 272 ps of slew at the typical corner on the routed layout (trial g-6), against sign-off's 150 ps.
-proc split_clock_span {limit cell} {
+# Give the far sinks of a leaf net a buffer of their own at their centre. The tree builder left two loop registers
+# 490 and 590 um north of their leaf buffer in the corridor's sparse gated group, and their clock reached 272 ps of
+# slew at the typical corner on the routed layout (trial g-6), against sign-off's 150 ps.
+# The new buffer is a sibling of the leaf buffer, fed from the leaf buffer's own input net, so that the sinks keep
+# their level and every clock net still drives either clock-passing cells only or none: a leaf net that also fed a
+# buffer would be above the leaf level for the trunk check without carrying the clock rule. Where the leaf net's
+# driver is not a buffer, or its input net is at the fanout limit, the near sinks get a buffer of their own as well,
+# so that the leaf net then drives the two buffers only.
+proc split_clock_span {limit cell fanout} {
     upvar #0 block block
     set added 0
     foreach net [$block getNets] {
@@ -287,6 +292,7 @@ proc split_clock_span {limit cell} {
         if {$driver eq "NULL"} continue
         lassign [pin_xy $driver] x0 y0
         set far {}
+        set near {}
         set leaf 1
         foreach iterm [$net getITerms] {
             if {$iterm eq $driver} continue
@@ -298,6 +304,8 @@ proc split_clock_span {limit cell} {
             lassign [pin_xy $iterm] x y
             if {abs($x - $x0) + abs($y - $y0) > $limit} {
                 lappend far $iterm
+            } else {
+                lappend near $iterm
             }
         }
         if {!$leaf || ![llength $far]} continue
@@ -305,13 +313,33 @@ proc split_clock_span {limit cell} {
         set y [expr {[tcl::mathop::+ {*}[lmap iterm $far {lindex [pin_xy $iterm] 1}]] / [llength $far]}]
         set name clkspan_[$net getName]
         set buffer [clock_buffer $name $cell $x $y]
-        [$buffer findITerm A] connect $net
+        set driver_inst [$driver getInst]
+        set parent NULL
+        if {[string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} {
+            set parent [[$driver_inst findITerm A] getNet]
+        }
+        if {$parent ne "NULL" && [llength [$parent getITerms]] - 1 < $fanout} {
+            [$buffer findITerm A] connect $parent
+            set how "a sibling of [$driver_inst getName] on [$parent getName]"
+        } else {
+            [$buffer findITerm A] connect $net
+            set how "fed from the net, with its [llength $near] near sinks on a buffer of their own"
+            if {[llength $near]} {
+                set nx [expr {[tcl::mathop::+ {*}[lmap iterm $near {lindex [pin_xy $iterm] 0}]] / [llength $near]}]
+                set ny [expr {[tcl::mathop::+ {*}[lmap iterm $near {lindex [pin_xy $iterm] 1}]] / [llength $near]}]
+                set near_name clkspan_near_[$net getName]
+                set near_buffer [clock_buffer $near_name $cell $nx $ny]
+                [$near_buffer findITerm A] connect $net
+                move_sinks $near [clock_net $near_name $near_buffer]
+                incr added
+            }
+        }
         move_sinks $far [clock_net $name $buffer]
         incr added
-        puts [format "clock: %s has %d sinks beyond %.0f um of its driver, moved onto %s at (%.1f, %.1f)" \
-            [$net getName] [llength $far] $limit $name $x $y]
+        puts [format "clock: %s has %d sinks beyond %.0f um of its driver, moved onto %s at (%.1f, %.1f), %s" \
+            [$net getName] [llength $far] $limit $name $x $y $how]
     }
-    puts "clock: $added leaf nets split by span"
+    puts "clock: $added buffers added for far leaf sinks"
     return $added
 }
 

@@ -4,6 +4,7 @@ set stage cts
 set stage_input $build_dir/4_place.odb
 source flow/lib/open_corners.tcl
 source flow/lib/buffer_chains.tcl
+source flow/lib/clock_levels.tcl
 source flow/lib/constraints.tcl
 source flow/akita_cca/clock.tcl
 
@@ -29,7 +30,8 @@ progress "leaf trees"
 restore_clock_cells $upper_cells
 lower_register_sinks $clock_fanout sg13g2_buf_4
 split_clock_fanout $clock_fanout
-split_clock_span $clock_leaf_span sg13g2_buf_4
+split_clock_span $clock_leaf_span sg13g2_buf_4 $clock_fanout
+check_clock_levels
 
 # Upsize the drivers of register clock pins that are slower than the leaf target at the slow corner
 set_propagated_clock [all_clocks]
@@ -64,6 +66,8 @@ for {set round 0} {$round < 3} {incr round} {
     if {![balance_clock_groups tree$round]} break
     estimate_parasitics -placement
 }
+
+check_clock_levels
 
 # Apply the grade's clock rule to every clock net that drives no register or SRAM clock pin.
 # The grade writes the widths as a per-layer list, which create_ndr takes for a layer range and ignores (ODB-1009),
