@@ -423,3 +423,12 @@ stage did not produce the figure.
      - 
      - 
      - 
+   * - `grt-sib <gate_04_sibling_span.rst>`_
+     - 18dfefb, tree stage and global route in the working build folder
+     - global route
+     - -0.013
+     - -0.022
+     - -0.003 fast
+     - 0
+     - 10 far leaf sinks on sibling buffers, 632 clock-rule nets, every clock net one kind
+     - 85,116 / 61.1%
