@@ -432,3 +432,12 @@ stage did not produce the figure.
      - 0
      - 10 far leaf sinks on sibling buffers, 632 clock-rule nets, every clock net one kind
      - 85,116 / 61.1%
+   * - `rebuild-13 <rebuild_13_make_signoff.rst>`_
+     - clean clone of 28ed014, make signoff with --record (release run of 1.2)
+     - whole sign-off run and own checks
+     - +0.303 (sign-off)
+     - 0 (sign-off)
+     - +0.099 fast (sign-off)
+     - 0
+     - SIGNOFF FAIL on antenna (``mem_rdata[146]``); own clock_trunk FAIL on ``clock_sram2_net`` (ECO repeater); power 82.85 mW in the window
+     - 85,728 / 61.3%
