@@ -129,3 +129,11 @@ command = "scripts/own/handoff_views.py build/flow/handoff --grade build/flow/gr
 says = "handoff_views: FAIL pin gate_cmd[17] on Metal3 is at"
 needs = ["build/flow/handoff/*", "build/flow/grade/lib/*.lib"]
 release = true
+
+[[fault]]
+name = "clock_trunk_stripped_rule"
+build = "tests/cases/clock_trunk/strip_rule.tcl db=build/flow/6_final.odb net=clock_spine_control1_net out=build/flow/6_final.odb"
+command = "scripts/own/clock_trunk.tcl db=build/flow/6_final.odb sdc=constraints/akita_cca_func.sdc lib=build/flow/grade/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+says = "clock_spine_control1_net is above the leaf level but carries no rule"
+needs = ["build/flow/6_final.odb", "build/flow/grade/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+release = true
