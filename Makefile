@@ -116,7 +116,7 @@ $(BUILD_DIR)/6_2_route.odb: $(STAMPS)/route.hash
 # Timing ECO on the routed layout, in two rounds: the second repairs timing on the first one's extraction
 eco: $(BUILD_DIR)/6_3_eco.odb
 
-$(STAMPS)/eco.hash: $(BUILD_DIR)/6_2_route.odb flow/lib/eco.tcl flow/lib/eco_repeaters.tcl flow/lib/clock_route.tcl flow/lib/extract.tcl flow/akita_cca/clock.tcl \
+$(STAMPS)/eco.hash: $(BUILD_DIR)/6_2_route.odb flow/lib/eco.tcl flow/lib/eco_repeaters.tcl flow/lib/eco_antenna.tcl flow/lib/clock_route.tcl flow/lib/extract.tcl flow/akita_cca/clock.tcl \
 		$(BACK_SESSION) $(CONSTRAINTS) FORCE
 	$(stamp)
 

@@ -922,8 +922,19 @@ signal pass, from the round's first routing call to its last, and are never
 routed again. No repair may change them: resizing skips every cell on such a
 net, the repeater step skips their nets, antenna repair passes over them
 while they are held, and a changed cell on one stops the stage. Up to two
-more passes repair the antennas that the new wires break. Each round then
-fills the rows again, writes its database (``6_3_eco_1.odb``, then
+more passes repair the antennas that the new wires break. A gate that the
+diodes still leave over the rule then gets a ``sg13g2_buf_8`` beside it,
+driving that gate alone (``flow/lib/eco_antenna.tcl``), and the two nets
+are routed again. In the release run rebuild-13, ``mem_rdata[146]`` kept a
+Metal2 ratio of 270.59 (rule 200) at a mux input through three diode
+rounds: the net climbs from the mux on about 290 um of Metal2, and the
+router joined each diode to that run through Metal3, so that no diode was
+on it when Metal2 is etched. With the buffer, the run ends at the buffer's
+input, whose gate area is 0.7254 um2 against the mux input's 0.2262 um2.
+Trial t-13 ran the second round of rebuild-13 again with the buffer step
+(same input database): one buffer, 0 antenna violations left, 0 router
+markers, and the same slack on the flow's extraction (setup +0.160 ns slow,
+hold +0.080 ns fast). Each round then fills the rows again, writes its database (``6_3_eco_1.odb``, then
 ``6_3_eco.odb``) and extracts it.
 
 The second round exists because the first round's repair is judged on

@@ -26,6 +26,7 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 source flow/lib/clock_route.tcl
 source flow/akita_cca/clock.tcl
 source flow/lib/eco_repeaters.tcl
+source flow/lib/eco_antenna.tcl
 
 # Hold the test controls as each sign-off mode does
 proc set_mode {mode} {
@@ -258,6 +259,19 @@ while {$antennas && $rounds < 2} {
     incr rerouted $more_nets
     check_antennas -report_file $build_dir/reports/eco_antenna.rpt
     set antennas [ant::antenna_violation_count]
+}
+# A gate that the diodes leave over the rule gets a buffer beside it (flow/lib/eco_antenna.tcl)
+if {$antennas} {
+    set before [snapshot]
+    lift_clock_rules
+    global_route -start_incremental
+    set buffered [buffer_antenna_gates $build_dir/reports/eco_antenna.rpt sg13g2_buf_8 eco_${eco_round}_antenna]
+    lassign [route_changes $before] more more_nets
+    incr changed $more
+    incr rerouted $more_nets
+    check_antennas -report_file $build_dir/reports/eco_antenna.rpt
+    set antennas [ant::antenna_violation_count]
+    puts "eco: $buffered antenna buffers, $antennas antenna violations left"
 }
 release_nets $held_clocks
 foreach inst $locked_clock_cells {
