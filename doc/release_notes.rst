@@ -13,7 +13,7 @@ fanout miss, no DRC marker and no open net, and every clock net above the
 leaf level runs on Metal4 and Metal5 at double width and spacing.
 
 Release 1.1 remains the signed-off release. The work on release 1.2 has
-not cut a release, for the reason given in the next section.
+not cut a release, for the reasons given in the next section.
 
 Release 1.2 work
 ----------------
@@ -28,9 +28,15 @@ lever: the loop datapath took 28.1 of the window's 104.7 mW with none of its
 cycles. It now has a clock gate on ``sweep_busy`` (commit e58b494), hung on
 the band spines in place of taps.
 
-The candidate layout is trial g-6 of commit 505c6b5. Its global and detailed
-routes equal those of the release run rebuild-12, which was stopped before
-sign-off once the candidate's sign-off run had failed.
+The release run rebuild-13, a clean ``make signoff SIGNOFF_ARGS=--record``
+of commit 28ed014 (runs/rebuild_13_make_signoff.rst), ended with::
+
+    SIGNOFF FAIL akita_cca (not signed off): 27 passed; failed: antenna; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+and ``own: 1 failed: clock_trunk``, so no release was cut from it. The
+earlier candidate, trial g-6 of commit 505c6b5, had failed the register
+clock slew at two pins (runs/gate_03_signoff_g6.rst); the far-sink siblings
+of commit 18dfefb closed that on rebuild-13.
 
 .. list-table::
    :header-rows: 1
@@ -39,51 +45,92 @@ sign-off once the candidate's sign-off run had failed.
      - Goal or limit
      - 1.1 (rebuild-9)
      - Candidate (g-6)
+     - rebuild-13
    * - Power in the window
      - at most 94.47 mW
      - 104.97 mW
      - 82.90 mW
+     - 82.85 mW
    * - Power over the whole workload
      - 
      - 92.80 mW
      - not measured
+     - 70.53 mW (power-2)
    * - Clock network with the register clock pins (own ``power_breakdown``)
      - 
      - 75.6 mW
+     - 58.5 mW
      - 58.5 mW
    * - Setup, every mode and corner
      - at least +0.15 ns
      - +0.334 ns
      - +0.233 ns
+     - +0.303 ns
    * - Hold, every mode and corner
      - at least +0.05 ns
      - +0.097 ns
      - +0.076 ns
+     - +0.099 ns
    * - Register clock slew at the typical corner
      - at most 150 ps
      - 101 ps
      - 272 ps at 2 pins
+     - 117 ps
    * - Registers behind a clock gate
      - 
      - 3,008 of 9,470
+     - 5,225 of 9,470
      - 5,225 of 9,470
    * - Delay cells and hold buffers
      - 
      - 55 and 555
      - 94 and 893
+     - 94 and 881
+   * - Clock-rule nets, Metal4 and Metal5 at double width
+     - 
+     - 568 nets, 49,041 and 47,821 um (trunk-4)
+     - not measured
+     - 632 nets, 56,535 and 53,465 um
+   * - Antenna rule (sign-off)
+     - every net
+     - pass
+     - pass
+     - 1 net over
+   * - Own ``clock_trunk``
+     - pass
+     - pass (trunk-4)
+     - not run
+     - fail on ``clock_sram2_net``
 
 What is open:
 
-- The two register clock pins over 150 ps (signoff/pending). The tree
-  builder left two loop registers about 600 um from their leaf buffer in the
-  corridor's sparse loop-gate group. ``split_clock_span`` in the tree stage
-  now gives far sinks a buffer of their own; it has run through global routing
-  only (runs/gate_03_signoff_g6.rst).
-- The ECO rounds took 26 and 38 minutes on g-6, most of it in antenna
-  repair and the rerouting of the diodes' nets (runs/gate_02_route_eco_trial.rst).
+- ``mem_rdata[146]`` kept a Metal2 antenna ratio of 270.59 (rule 200) at a
+  mux input through the ECO's three diode rounds: the net climbs from the
+  mux on about 290 um of Metal2, and the router joined each diode to that
+  run through Metal3. The ECO now puts a ``sg13g2_buf_8`` beside each gate
+  that the diodes leave over the rule (``flow/lib/eco_antenna.tcl``), tried
+  on rebuild-13's second ECO round (trial t-13) but not yet in a release
+  run.
+- The ECO's first round put a slew repeater on ``clock_sram2_net``, the leaf
+  net from an SRAM clock buffer to the clock pins of two SRAMs, whose route
+  took 1,887 um around the held clock wires for pins about 400 um away. The
+  net then drives a buffer without carrying the clock rule, and
+  ``clock_trunk`` fails on it (1 net in one set only, 56 segments off
+  Metal4 and Metal5, 39 shapes under 0.42 um, all on this net). g-6 and
+  rebuild-12 had the same repeater; their own checks were not run. Not yet
+  fixed: the SRAM clock nets need a short route from the tree and route
+  stages, and the repeater step must leave clock nets alone.
+- The ECO rounds took 42 and 50 minutes on rebuild-13, most of it in
+  antenna repair and the rerouting of the diodes' nets.
 - The clock group balance on global-route parasitics (design review K3) is
   still not in.
-- No planted release fault exercises ``clock_trunk``.
+- The configuration now plants a release fault for ``clock_trunk``
+  (``clock_trunk_stripped_rule``: ``tests/cases/clock_trunk/strip_rule.tcl``
+  takes the rule off ``clock_spine_control1_net``). Run by hand with the
+  configuration's build and command on rebuild-13's final layout, the check
+  printed the fault's line, ``clock_spine_control1_net is above the leaf
+  level but carries no rule``, beside the ``clock_sram2_net`` failure above;
+  ``signoff run --release`` has not run it yet.
 
 Release 1.1
 -----------

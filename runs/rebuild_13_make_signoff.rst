@@ -134,6 +134,10 @@ power figures are in the window.
      - 104.97 (power-1)
      - 82.90
      - 82.85
+   * - ``power_mw`` over the whole workload
+     - 92.80
+     - not measured
+     - 70.53 (power-2)
    * - ``clock_power_mw`` in the window
      - 37.85 (power-1)
      - 30.65
@@ -166,6 +170,11 @@ power figures are in the window.
      - 60.89%
      - 
      - 61.30%
+
+The whole-workload figure is run power-2: ``signoff run --only power``
+with an output folder of its own on the run's layout, in the run's clone
+with the ``[power]`` window taken out of the configuration for that run
+only (608,431 ns of workload; clock 26.70 mW).
 
 Own power breakdown
 -------------------

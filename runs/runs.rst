@@ -441,3 +441,21 @@ stage did not produce the figure.
      - 0
      - SIGNOFF FAIL on antenna (``mem_rdata[146]``); own clock_trunk FAIL on ``clock_sram2_net`` (ECO repeater); power 82.85 mW in the window
      - 85,728 / 61.3%
+   * - `t-13 <eco_07_antenna_buffer.rst>`_
+     - rebuild-13's second ECO round again with the antenna buffer of ef5a61e (trial)
+     - ECO round 2, final stage, partial sign-off
+     - +0.303 (sign-off)
+     - 0 (sign-off)
+     - +0.099 fast (sign-off)
+     - 0
+     - 1 antenna buffer, 0 antenna violations (flow and sign-off); ``clock_sram2_net`` repeater still in
+     - 85,454 / 61.3%
+   * - power-2
+     - ``signoff run --only power`` on rebuild-13's layout without the power window
+     - power over the whole workload
+     - 
+     - 
+     - 
+     - 
+     - 70.53 mW over 608,431 ns (release 1.1: 92.80 mW); clock 26.70 mW
+     - 

@@ -2,8 +2,10 @@
 
 **Release 1.1 is signed off, and it remains the signed-off release.** The
 work on release 1.2, power recovery in the clock, has not cut a release:
-its candidate layout meets the new power, setup and hold goals but fails
-sign-off's register clock slew at two pins (see Release 1.2 work below).
+its release run rebuild-13 meets the new power, setup and hold goals
+(82.85 mW in the power window against 1.1's 104.97 mW) but fails sign-off's
+`antenna` on one net, and the own `clock_trunk` fails on one SRAM clock net
+that the ECO buffered (see Release 1.2 work below).
 
 The reported run of release 1.1, rebuild-9 (a clean `make
 signoff` of commit dffdf34), ends with `SIGNOFF PASS akita_cca: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`, and every one of the
@@ -116,28 +118,44 @@ release 1.1 it put 28.1 mW in the loop datapath, whose 2,249 registers were
 clocked in every cycle while the loop works in about 145 of every 1,667.
 
 The loop datapath now has a clock gate on `sweep_busy`, hung on the band
-spines in place of taps (commit e58b494). The candidate layout, trial g-6
-of commit 505c6b5, whose routing equals that of the release run rebuild-12,
-gave on sign-off (runs/gate_03_signoff_g6.rst):
+spines in place of taps (commit e58b494), and the tree stage gives far leaf
+sinks a sibling of their leaf buffer (commit 18dfefb), which closed the
+register clock slew that the candidate g-6 failed. The release run
+rebuild-13, a clean `make signoff SIGNOFF_ARGS=--record` of commit 28ed014
+(runs/rebuild_13_make_signoff.rst), ended with
 
-| Figure | Goal | 1.1 (rebuild-9) | Candidate (g-6) |
+    SIGNOFF FAIL akita_cca (not signed off): 27 passed; failed: antenna; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+and `own: 1 failed: clock_trunk`.
+
+| Figure | Goal | 1.1 (rebuild-9) | rebuild-13 |
 |---|---|---|---|
-| Power in the window | at most 94.47 mW | 104.97 mW | 82.90 mW |
-| Setup, every mode and corner | at least +0.15 ns | +0.334 ns | +0.233 ns |
-| Hold, every mode and corner | at least +0.05 ns | +0.097 ns | +0.076 ns |
-| Register clock slew at typical | at most 150 ps | 101 ps | 272 ps at 2 pins |
+| Power in the window | at most 94.47 mW | 104.97 mW | 82.85 mW |
+| Power over the whole workload | | 92.80 mW | 70.53 mW (power-2) |
+| Setup, every mode and corner | at least +0.15 ns | +0.334 ns | +0.303 ns |
+| Hold, every mode and corner | at least +0.05 ns | +0.097 ns | +0.099 ns |
+| Register clock slew at typical | at most 150 ps | 101 ps | 117 ps |
 | Registers behind a clock gate | | 31.8% | 55.2% |
+| Antenna rule | every net | pass | 1 net over (`mem_rdata[146]`, 270.59 against 200) |
+| Own `clock_trunk` | pass | pass | fail on `clock_sram2_net` |
 
-The two pins are loop registers that the tree builder left about 600 um
-from their leaf buffer in the corridor's sparse loop-gate group. The tree
-stage now gives such far sinks a buffer of their own (`split_clock_span`),
-which has been run through global routing only, so both pins are listed in
-signoff/pending. The trials also found and fixed a stall of setup repair in
-the incremental routing session (runs g-1 to g-5) and an ECO stop on a
-clock cell moved by the antenna repair (g-6). The corrected `clock_trunk`
-passes on release 1.1's layout with 568 of 568 clock-rule nets (trunk-4),
-so 1.1 stays signed off. rebuild-12 was stopped before sign-off because
-its candidate fails as g-6 does.
+The two failures and their state are in signoff/pending:
+
+- `mem_rdata[146]` kept a Metal2 antenna ratio of 270.59 through the ECO's
+  three diode rounds, because the router joined each diode to the net's
+  290 um Metal2 run through Metal3. The ECO now puts a `sg13g2_buf_8`
+  beside a gate that the diodes leave over the rule (flow/lib/eco_antenna.tcl),
+  tried on rebuild-13's second ECO round (trial t-13).
+- The ECO's first round put a slew repeater on `clock_sram2_net`, a leaf
+  clock net from an SRAM clock buffer to two SRAM clock pins, whose route
+  took 1,887 um around the held clock wires for pins about 400 um away. The
+  net then drives a buffer without the clock rule, and the corrected
+  `clock_trunk` fails on it. The candidate g-6 had the same repeater; its
+  own checks were not run. Not fixed yet: the SRAM clock nets need a short
+  route from the tree and route stages, and no repair may buffer a clock net.
+
+The corrected `clock_trunk` passes on release 1.1's layout with 568 of 568
+clock-rule nets (trunk-4), so 1.1 stays signed off.
 
 ## Clean rebuild
 
