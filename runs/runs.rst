@@ -459,3 +459,12 @@ stage did not produce the figure.
      - 
      - 70.53 mW over 608,431 ns (release 1.1: 92.80 mW); clock 26.70 mW
      - 
+   * - `sram-1 <sram_01_buffer_at_pins.rst>`_
+     - SRAM clock buffers at their pins (uncommitted change on 1d2e5cf's flow, trial)
+     - global route
+     - -0.388
+     - -5.120
+     - -0.103 fast
+     - 0
+     - change not taken: setup and fast hold worse than grt-sib after antenna repair
+     - 85,030
