@@ -119,7 +119,10 @@ What is open:
   Metal4 and Metal5, 39 shapes under 0.42 um, all on this net). g-6 and
   rebuild-12 had the same repeater; their own checks were not run. Not yet
   fixed: the SRAM clock nets need a short route from the tree and route
-  stages, and the repeater step must leave clock nets alone.
+  stages, and the repeater step must leave clock nets alone. Moving the SRAM
+  clock buffers to their pins (trial sram-1) was judged worse at global
+  route (setup -0.388 ns, fast hold -0.103 ns after antenna repair, against
+  -0.013 and -0.003 ns) and not taken (runs/sram_01_buffer_at_pins.rst).
 - The ECO rounds took 42 and 50 minutes on rebuild-13, most of it in
   antenna repair and the rerouting of the diodes' nets.
 - The clock group balance on global-route parasitics (design review K3) is
