@@ -42,6 +42,12 @@ module cca_pwm
   logic [3:0][12:0]   rise_base;
   logic [3:0][12:0]   fall_base;
 
+  logic [7:0]         dead_setting;
+  logic [7:0]         dead_load;
+  logic               dead_none;
+  logic [7:0]         settle_count;
+  logic               dead_settled;
+
   logic               pwm_on;
   logic [7:0]         prescale;
   logic               tick;
@@ -146,6 +152,29 @@ module cca_pwm
     fall_base <= fall_sum;
   end
 
+  // Register the deadtime for the gate stages, one less for their counts.
+  // After a change no switch turns on for the new deadtime, as if every leg
+  // had just turned off.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dead_setting <= 8'd0;
+      dead_load <= 8'd0;
+      dead_none <= 1'b1;
+      settle_count <= 8'd0;
+    end else begin
+      dead_setting <= cfg.pwm_deadtime;
+      dead_load <= cfg.pwm_deadtime - 8'd1;
+      dead_none <= cfg.pwm_deadtime == 8'd0;
+      if (cfg.pwm_deadtime != dead_setting) begin
+        settle_count <= cfg.pwm_deadtime;
+      end else if (settle_count != 8'd0) begin
+        settle_count <= settle_count - 8'd1;
+      end
+    end
+  end
+
+  assign dead_settled = settle_count == 8'd0;
+
   // Gate enable
   assign pwm_on = cfg.pwm_en & ~init_busy & ~floor_hold;
 
@@ -200,6 +229,9 @@ module cca_pwm
       .peak         (cfg.pwm_peak),
       .rise_base    (rise_base),
       .fall_base    (fall_base),
+      .dead_load    (dead_load),
+      .dead_none    (dead_none),
+      .dead_settled (dead_settled),
       .pwm_on       (pwm_on),
       .tick         (tick),
       .sweep_start  (sweep_start),

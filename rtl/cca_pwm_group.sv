@@ -10,6 +10,9 @@ module cca_pwm_group (
   input  logic [11:0]             peak,
   input  logic [3:0][12:0]        rise_base,
   input  logic [3:0][12:0]        fall_base,
+  input  logic [7:0]              dead_load,
+  input  logic                    dead_none,
+  input  logic                    dead_settled,
   input  logic                    pwm_on,
   input  logic                    tick,
   input  logic                    sweep_start,
@@ -40,7 +43,12 @@ module cca_pwm_group (
   logic                     active_clk;
   logic signed [7:0][12:0]  shadow;
   logic signed [7:0][12:0]  active;
+  logic [31:0]              gate_want;
   logic [31:0]              gate_next;
+  logic [31:0]              permit;
+  logic [15:0][7:0]         dead_count;
+  logic [15:0]              dead_over;
+  logic [15:0]              last_on;
 
   logic                     fresh;
   logic                     take;
@@ -171,10 +179,43 @@ module cca_pwm_group (
   // legal settings, and it stops a shoot-through when an offset is out of range.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      gate_next[4*i+0] = pwm_on & switch_on[i][0];
-      gate_next[4*i+1] = pwm_on & switch_on[i][1] & ~switch_on[i][0];
-      gate_next[4*i+2] = pwm_on & switch_on[i][2];
-      gate_next[4*i+3] = pwm_on & switch_on[i][3] & ~switch_on[i][2];
+      gate_want[4*i+0] = pwm_on & switch_on[i][0];
+      gate_want[4*i+1] = pwm_on & switch_on[i][1] & ~switch_on[i][0];
+      gate_want[4*i+2] = pwm_on & switch_on[i][2];
+      gate_want[4*i+3] = pwm_on & switch_on[i][3] & ~switch_on[i][2];
+    end
+  end
+
+  // Hold each switch off until its partner has been off for the deadtime.
+  // The thresholds give the deadtime only while the carrier and the duty word
+  // move smoothly, so a load, a restart or a settings change could otherwise
+  // swap a leg's switches in one cycle. The switch that was on last may turn
+  // straight back on, because its partner was already off.
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      dead_over[k] = dead_count[k] == 8'd0;
+      permit[2*k+0] = dead_none | ~gate[2*k+1] & dead_settled & (dead_over[k] | last_on[k]);
+      permit[2*k+1] = dead_none | ~gate[2*k+0] & dead_settled & (dead_over[k] | ~last_on[k]);
+    end
+    for (int s = 0; s < 32; s++) begin
+      gate_next[s] = gate_want[s] & (gate[s] | permit[s]);
+    end
+  end
+
+  // Count the deadtime down from the last cycle in which either switch is on
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dead_count <= '0;
+      last_on <= '0;
+    end else begin
+      for (int k = 0; k < 16; k++) begin
+        if (gate[2*k] | gate[2*k+1]) begin
+          dead_count[k] <= dead_load;
+          last_on[k] <= gate[2*k];
+        end else if (!dead_over[k]) begin
+          dead_count[k] <= dead_count[k] - 8'd1;
+        end
+      end
     end
   end
 
