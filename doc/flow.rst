@@ -270,16 +270,16 @@ of 1,668.00 x 1,183.14 um.
 The core is split into bands from west to east. The SRAM column is the
 macro width plus 7.56 um on each side, and the corridor is 100 um wide. The
 rest is shared between the control band and the PWM band in the plan's
-ratio of 440 to 260.
+ratio of 440 to 260, with the control band rounded to whole sites.
 
-.. list-table:: Bands on the plan's estimate
+.. list-table:: Bands on the fixed core (2,012.16 x 1,428.84 um)
    :header-rows: 1
 
    * - Band
      - Width
      - Contents
    * - Control
-     - 482.88 um
+     - 699.36 um
      - APB, registers, sample and reference input, sequencer, loop
    * - SRAM column
      - 799.60 um
@@ -288,7 +288,7 @@ ratio of 440 to 260.
      - 100.00 um
      - Hall pass-through, clock spine, no macro
    * - PWM
-     - 285.52 um
+     - 413.20 um
      - carrier, group rows, gate command flops at the east pins
 
 The SRAM pairs are stacked from the south edge of the core. Each pair has
@@ -299,8 +299,8 @@ M2.b (3,864 markers along the shared edges) and NW.b1 (774) in the first
 routed GDS (run full-1). Sign-off's drc check leaves these markers out of
 its count, since they lie just inside the SRAM outlines, but they stand
 between two SRAM layouts and are kept out by the gap. A pair is 2 x 64.36 + 75 = 203.72 um tall, and the stack
-814.88 + 3 x 3.78 = 826.22 um, which leaves about 357 um north of it for the
-estimator.
+814.88 + 3 x 3.78 = 826.22 um, which leaves 602.62 um of the core height
+north of it for the estimator.
 
 .. list-table:: SRAM stack, north to south
    :header-rows: 1

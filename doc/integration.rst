@@ -249,7 +249,9 @@ Scan
 
 Eight chains are stitched by placement. Chain ``i`` runs from ``scan_in[i]``
 to ``scan_out[i]``. Shift runs at 25 MHz on both clocks with ``test_mode``
-and ``scan_en`` high.
+and ``scan_en`` high. Hold ``rst_core_n`` and ``rst_apb_n`` high during
+shift. With ``test_mode`` high the reset synchronizers are bypassed, and a
+low reset clears every flop with a reset on the chains.
 
 .. list-table:: Scan chains on rebuild-9 (``scan`` in ``runs/handoff_figures.txt``)
    :header-rows: 1

@@ -121,9 +121,9 @@ on ``clk_core``: what is sampled at edge t appears on the outputs after edge
 t+1. Both stages are reset to zero by the core reset.
 
 ``scan_en`` is also the test enable of every clock gate in the core: the PWM
-groups' shadow and active banks, the estimator lanes and, from release 1.2,
-the loop datapath. With ``scan_en`` high every gate passes the clock, so
-that each scan chain shifts on every edge. In operation the gates open only
+groups' shadow and active banks, the estimator lanes and the loop
+datapath. With ``scan_en`` high every gate passes the clock, so that each
+scan chain shifts on every edge. In operation the gates open only
 while their bank works, which no port shows. The loop datapath's gate is
 open from the cycle after beat 0 of the sample stream is accepted until row
 7's duties are written to the PWM shadows, and the registers behind it hold
@@ -146,10 +146,10 @@ when:
 * the core domain is in reset, or has not finished the initialization that
   follows its reset.
 
-An access that ends with PSLVERR returns ``apb_prdata`` zero. Between
-transfers ``apb_prdata`` keeps the value that the last completed access
-returned (zero after the APB reset), so the read bus does not toggle while
-the bus is idle or an access waits.
+An access that ends with PSLVERR, and a write that completes without error,
+return ``apb_prdata`` zero. Between transfers ``apb_prdata`` keeps the value
+that the last completed access returned (zero after the APB reset), so the
+read bus does not toggle while the bus is idle or an access waits.
 ``apb_pready`` is low while the APB reset is asserted.
 
 Registers
@@ -180,14 +180,22 @@ All registers are 32 bits wide; unused bits read as zero and ignore writes.
      - ``STATUS``
      - RO, W1C
      - 0
-     - [0] ``INIT_BUSY`` (RO), [1] ``FRAME_ERR``, [2] ``REF_STALE``,
-       [3] ``BUS_FLOOR`` (RO, current), [4] ``BUS_FLOOR_SEEN``,
-       [5] ``EST_OVERRUN``, [6] ``EST_BUSY`` (RO), [7] ``SWEEP_BUSY`` (RO)
+     - * [0] ``INIT_BUSY`` (RO), high while the memories are being written.
+         A ``CTRL.INIT`` that waits for a sweep to drain does not set it yet.
+       * [1] ``FRAME_ERR``
+       * [2] ``REF_STALE``
+       * [3] ``BUS_FLOOR`` (RO, current)
+       * [4] ``BUS_FLOOR_SEEN``, set in every cycle in which ``BUS_FLOOR`` is
+         high, so a clear while the floor holds does not last
+       * [5] ``EST_OVERRUN``
+       * [6] ``EST_BUSY`` (RO)
+       * [7] ``SWEEP_BUSY`` (RO)
    * - 0x00C
      - ``IRQ_EN``
      - RW
      - 0
-     - enables for ``STATUS`` bits 1, 2, 4 and 5
+     - [1], [2], [4], [5]: enables of the ``STATUS`` bits with the same
+       numbers. Other bits read 0.
    * - 0x010
      - ``VLIMIT``
      - RW
@@ -267,7 +275,7 @@ All registers are 32 bits wide; unused bits read as zero and ignore writes.
      - ``SWEEP_LAT_LAST``
      - RO
      - 0
-     - [15:0] latency of the last sweep in cycles
+     - [15:0] latency of the last sweep in cycles, saturates at 65,535
    * - 0x074
      - ``SWEEP_LAT_MAX``
      - RO, write clears
@@ -330,9 +338,10 @@ specification.
      - RO
 
 A write to a low half stores the data in a write-holding register and
-returns at once. A write to a high half writes the whole word (the data as
-bits 63:32 and the holding register as bits 31:0) in one SRAM access, so a
-word always changes whole. Software writes the low half first. Each read is
+returns at once. One write-holding register serves all eight windows, and a
+high-half write leaves it unchanged. A write to a high half writes the whole
+word (the data as bits 63:32 and the holding register as bits 31:0) in one
+SRAM access, so a word always changes whole. Software writes the low half first. Each read is
 one SRAM access that returns the addressed half. Reading a word's two halves
 is two accesses, so a word that another user rewrites between them can be
 read half old and half new.
@@ -363,14 +372,14 @@ Where requests meet
        until the sweep ends.
    * - Reference fill against the swap
      - A set whose ``ref_last`` is accepted in cycle t becomes active for a
-       beat 0 accepted in cycle t+5 or later. ``ref_ready`` is low from
-       ``ref_last`` until the swap and during every sweep. A set still
-       filling at beat 0 keeps filling the same bank afterwards, and that
-       sweep reuses the active bank with all changes zero and sets
+       beat 0 accepted in cycle t+5 or later. ``ref_ready`` is low from the
+       cycle after the set completes until the swap, and during every sweep.
+       A set still filling at beat 0 keeps filling the same bank afterwards,
+       and that sweep reuses the active bank with all changes zero and sets
        ``REF_STALE``.
    * - A sample sweep arriving while one drains
-     - Beat 0 waits (``smp_ready`` low) until the previous sweep's row 7
-       shadow write.
+     - Beat 0 waits (``smp_ready`` low) up to and including the cycle of the
+       previous sweep's row 7 shadow write.
    * - Row shadow write against a load event
      - A load in the cycle of the row's shadow write takes the new duties.
    * - Carrier sync against a load
@@ -388,10 +397,12 @@ Where requests meet
        change them with ``PWM_EN`` low. Estimator registers act on the next
        coil dispatched.
    * - ``CTRL.INIT`` during a sweep
-     - Initialization starts when the sweep has drained. The sweep in
-       progress keeps taking its sample beats; beat 0 of the next sweep and
-       every reference beat are held off from the write until
-       initialization ends.
+     - Initialization waits until the sweep has drained and the last
+       reference beat accepted has been written, in the cycles that the
+       specification gives under Memory initialization. The sweep in
+       progress keeps taking its sample beats. Beat 0 of the next sweep and
+       every reference beat are held off until initialization ends, and a
+       reference set in progress is discarded.
    * - Access during a core reset or initialization
      - Registers and memories answer PSLVERR with no effect while the core
        is in reset or initializing after reset. After ``CTRL.INIT``,

@@ -60,11 +60,11 @@ Number formats
      - signed 16
      - 2^-10 A
      - +/-32 A
-   * - Voltage (feedforward, demand, limit, deadtime compensation)
+   * - Voltage (feedforward, demand)
      - signed 16
      - 2^-9 V
      - +/-64 V
-   * - Bus voltage
+   * - Voltage (bus, ``VLIMIT``, ``VDT``)
      - unsigned 16
      - 2^-9 V
      - 0 to 128 V
@@ -147,8 +147,8 @@ The sample input holds at most four beats of currents (a 4-deep FIFO), so
 
 * while the core domain is in reset and during memory initialization;
 * while the FIFO is full;
-* for beat 0, until the previous sweep has drained (its row 7 shadow write
-  has happened).
+* for beat 0, up to and including the cycle of the previous sweep's row 7
+  shadow write.
 
 References
 ~~~~~~~~~~
@@ -159,8 +159,9 @@ bits 31:16 the back-EMF feedforward voltage ``v_e``, and bits 63:32 are
 ignored. A ``ref_last`` on any other beat, or a beat 63 without it, sets
 ``STATUS.FRAME_ERR``. An early ``ref_last`` completes the set with the beats
 received, and the coils not received keep reference zero and change zero. A
-missing ``ref_last`` completes the set at beat 63, and later beats are
-discarded up to and including the next beat with ``ref_last``.
+missing ``ref_last`` completes the set at beat 63. The beats after it are
+discarded once the swap has happened, up to and including the next beat with
+``ref_last``.
 
 Reference banks
 ---------------
@@ -194,10 +195,11 @@ zero.
 ``ref_ready`` is low:
 
 * while the core domain is in reset and during memory initialization;
-* from the cycle after ``ref_last`` is accepted until the swap;
-* from the cycle after beat 0 of a sample sweep is accepted until that
-  sweep's row 7 shadow write, because the loop reads the active bank twice
-  per slot.
+* from the cycle after the set completes (``ref_last`` accepted, or beat 63
+  without it) until the swap;
+* from the cycle after beat 0 of a sample sweep is accepted, up to and
+  including the cycle of that sweep's row 7 shadow write, because the loop
+  reads the active bank twice per slot.
 
 A set that is still filling at beat 0 keeps filling the same bank after the
 sweep. Every sweep that starts without a swap reuses the active bank with
@@ -218,8 +220,10 @@ cycles to coil 0's first SRAM read (3 when beat 0 falls on phase 1), 126
 cycles for the other 63 slots, and at most 14 cycles from a coil's SRAM read
 to its shadow write, which gives 143.
 
-A coil's slot starts only when its current has been accepted (beat
-1+floor(k/4)), so gaps in the sample stream delay the slots behind them.
+Coil k's slot starts in the first phase-0 cycle after both the cycle in
+which its current's beat (beat 1+floor(k/4)) is accepted and coil k-1's
+slot. After a truncating beat, each missing coil takes the next slot, from
+the first phase-0 cycle after that beat is accepted.
 
 The loop pipeline of coil k counts from its phase-0 read request in cycle R:
 
@@ -437,7 +441,9 @@ Equations
 The estimator fits y = R * phi1 + L * phi2 for each coil. It updates coil j
 of pass n after sweep n has written coil j's regressor, and writes the new
 parameter and covariance words back, so the loop reads the new R and L from
-sweep n+1 on. With ``EST_EN`` low no pass starts.
+sweep n+1 on. With ``EST_EN`` low no pass starts. A pass in progress when
+``EST_EN`` is cleared dispatches its remaining coils, and ``EST_BUSY`` falls
+after its last write-back.
 
 For coil j it reads the regressor (``phi1``, ``phi2``, ``y``, ``valid``),
 the parameter word (``th1 = R``, ``th2 = L``, ``p12[23:16]``) and the
@@ -483,10 +489,11 @@ and coils overlap (three in flight with one multiplier, five with two).
 The divider accepts a new operand at the coil rate. The per-coil schedule
 (cycle of every read, product, division and write) is given in the estimator
 schedule table below. A pass starts when the regressor of coil 0 of the
-sweep has been written and dispatches coil j no earlier than the cycle after
-coil j's regressor write. A pass takes 64 dispatch intervals plus the latency of
-one coil: 1,536 cycles plus the latency with one multiplier, against 1,667
-cycles between sweeps.
+sweep has been written. The slot grid starts at the core reset and never
+restarts. A coil takes the first slot of either lane after its regressor
+write, so coil 0 waits up to 23 cycles (11 with two multipliers). A pass
+takes 64 dispatch intervals plus the latency of one coil: 1,536 cycles plus
+the latency with one multiplier, against 1,667 cycles between sweeps.
 
 If beat 0 of the next sweep is accepted before the pass has dispatched its last
 coil, the coils not yet dispatched skip this update and ``STATUS.EST_OVERRUN`` is
@@ -611,10 +618,8 @@ saturated value, so the outcome is the same.
 
 One multiplier and one divider form a lane. With two multipliers there are
 two identical lanes and coils alternate between them, lane 1 dispatching 12
-cycles after lane 0. The dispatch slots form a fixed grid. A coil whose
-regressor has not yet been written waits for the next slot, and a skipped
-coil keeps its slot, so ``EST_COIL_CYCLES`` reads the dispatch interval in
-normal operation.
+cycles after lane 0. A skipped coil keeps its slot, so ``EST_COIL_CYCLES``
+reads the dispatch interval in normal operation.
 
 .. list-table::
    :header-rows: 1
@@ -655,7 +660,8 @@ uses the phase ``ph_g = cnt + OFFSET_g`` if that is below 2*PEAK, else
 ``cnt + OFFSET_g - 2*PEAK`` (``OFFSET_g`` must be below 2*PEAK). Its
 triangle is ``tri_g = ph_g`` if ``ph_g <= PEAK``, else ``2*PEAK - ph_g``.
 The valley is ``ph_g = 0`` and the peak ``ph_g = PEAK``. With PEAK = 1666
-the carrier runs at 39.9 kHz and two sweeps fall in each period.
+a carrier period is 3,332 cycles (24.99 us, 40.02 kHz), and two sweeps fall
+in each period.
 
 A rising edge on ``carrier_sync`` restarts the counter: if ``carrier_sync``
 is low at edge t-1 and high at edge t, ``cnt`` is 0 in cycle t+3. The input
@@ -674,7 +680,7 @@ registers only with ``CTRL.PWM_EN`` low, and note that a load event in the
 settling cycles can still move a row's load, and with it ``w_g``, by a few
 cycles. The settings must satisfy PEAK >= 2 and ``OFFSET_g`` < 2*PEAK. Outside
 that range the gate commands may differ from the formulas below, although a
-leg never has both switches on.
+leg never has both switches on and a switch still waits out the deadtime.
 
 Duties
 ~~~~~~
@@ -684,7 +690,9 @@ value 0, which is zero volts). The loop collects a row's eight words in a
 staging register and writes all eight shadows of the row in one cycle, when
 the row's last coil is done, so a shadow row always holds a single sweep.
 Group g copies its eight shadows to its active words in every cycle in which
-``ph_g`` is 0 or PEAK (a load event). A load in the cycle in which the row's
+``ph_g`` is 0 or PEAK (a load event). The active words take the shadows at
+the clock edge that ends the load cycle, so ``gate_cmd`` shows a loaded duty
+two cycles after the load event. A load in the cycle in which the row's
 shadows are written takes the new values. That is the cycle in which the
 sweep latency is measured, so a row 7 load event placed at cycle 145 takes
 the duties of a sweep that meets the bound.
@@ -693,38 +701,51 @@ Gate commands
 ~~~~~~~~~~~~~
 
 With ``h = PEAK >> 1``, ``DT = PWM_DEADTIME``, ``ta = tri_g - h`` and
-``nb = PEAK - h - tri_g``, bridge b of group g drives, one cycle after the
-values that they are computed from:
+``nb = PEAK - h - tri_g``, bridge b of group g wants each switch on as
+follows:
 
 .. list-table::
    :header-rows: 1
 
    * - Bit
      - Switch
-     - On when
+     - Wanted when
    * - ``gate_cmd[4b+0]``
      - leg A high side
      - ``o > ta``
    * - ``gate_cmd[4b+1]``
      - leg A low side
-     - ``o <= ta - DT``
+     - ``o <= ta - DT`` and not ``o > ta``
    * - ``gate_cmd[4b+2]``
      - leg B high side
      - ``o < nb``
    * - ``gate_cmd[4b+3]``
      - leg B low side
-     - ``o >= nb + DT``
+     - ``o >= nb + DT`` and not ``o < nb``
+
+A switch is on in cycle t+1 when ``pwm_on`` is high in cycle t, it is
+wanted in cycle t, and it is either on in cycle t or allowed to turn on. It
+is allowed to turn on when DT is 0, or when its partner is off in cycle t
+and has been off in each of the DT cycles t-DT+1 to t. It is also allowed
+when it is itself the switch of its leg that turned off last, because its
+partner was off all the while. A write that changes ``PWM_DEADTIME``
+counts as a turn-off of both switches of every leg at the end of the cycle
+after the write takes effect, and after it neither switch has turned off
+last. After reset neither has, and both are allowed.
 
 Leg A's high side is on while the triangle is below ``h + o`` and leg B's
 while it is below ``PEAK - h - o``, so the bridge voltage averages
 ``vbus * d``. Each leg's two switches are never on together, and a switch
-turns on DT cycles after its partner turns off. All 256 commands are low
-when ``pwm_on`` is low: in reset, during memory initialization, while
-``CTRL.PWM_EN`` is low, and while ``floor_hold`` holds. With beat 0
-accepted in cycle a, ``floor_hold`` is decided from that beat's bus voltage
-and holds from cycle a+2 until cycle a'+1 of the next sweep. ``gate_cmd`` in
-cycle t+1 is computed from ``pwm_on``, the triangles and the active words of
-cycle t.
+never turns on until its partner has been off for DT cycles. While the
+carrier and the active word move smoothly, the thresholds alone give
+exactly DT cycles. A load event that changes the word, a carrier restart, or
+a settings change can make a switch wanted sooner, and it then waits. All
+256 commands are low when ``pwm_on`` is low: in reset, during memory
+initialization, while ``CTRL.PWM_EN`` is low, and while ``floor_hold``
+holds. With beat 0 accepted in cycle a, ``floor_hold`` is decided from that
+beat's bus voltage and holds from cycle a+2 until cycle a'+1 of the next
+sweep. ``gate_cmd`` in cycle t+1 is computed from ``pwm_on``, the triangles,
+the active words and ``gate_cmd`` of cycle t.
 
 Interval measurement
 ~~~~~~~~~~~~~~~~~~~~
@@ -796,17 +817,29 @@ high, so an old access can never answer a new one.
 Memory initialization
 ~~~~~~~~~~~~~~~~~~~~~
 
-Two cycles after the core reset synchronizer releases, and whenever
-``CTRL.INIT`` is written with 1 (taken when no sweep is in progress), the
-block writes all eight SRAMs at addresses 0 to 63 in 64 cycles. Loop state,
-regressor (so every ``valid`` is low), gains, coupling and both reference
-banks are cleared; the parameter word takes ``R_NOM`` and ``L_NOM`` with p12
-zero, and the covariance word takes ``EST_P_INIT`` on both diagonals and zero
-p12. Both ready signals stay low and APB memory accesses wait until it ends.
-A sweep whose beat 0 was accepted before the ``CTRL.INIT`` write still takes
-its remaining sample beats, because it could not drain otherwise; from the
-write on, only beat 0 of a new sweep and every reference beat are held off.
-No output or sweep ever depends on power-up memory contents.
+After a core reset, and whenever ``CTRL.INIT`` is written with 1, the block
+writes all eight SRAMs at addresses 0 to 63. Loop state, regressor (so every
+``valid`` is low), gains, coupling and both reference banks are cleared. The
+parameter word takes ``R_NOM`` and ``L_NOM`` with p12 zero, and the
+covariance word takes ``EST_P_INIT`` on both diagonals and zero p12. The 64
+writes are consecutive, and the ready signals rise in the cycle after the
+last one. APB memory accesses wait until then. No output or sweep ever
+depends on power-up memory contents.
+
+After a core reset, initialization starts as the reset synchronizer
+releases. ``smp_ready`` and ``ref_ready`` rise after the 66th rising edge of
+``clk_core`` that follows the release of ``rst_core_n``.
+
+After a ``CTRL.INIT`` write, initialization starts in the latest of these
+cycles: the second after the ``CTRL.INIT`` write takes effect, the second
+after the row 7 shadow write of a sweep in progress, and the seventh after
+the last reference beat accepted. A sweep whose beat 0 was accepted before
+the write still takes its remaining sample beats, because it could not drain
+otherwise. From the cycle after the write takes effect, beat 0 of a new
+sweep and every reference beat are held off. ``CTRL.INIT`` leaves the PWM's
+duty words and interval flags as they are. It ends an estimator pass in
+progress, and drops the write-backs still in flight. It discards a reference
+set in progress, so the next reference beat is coil 0 of a new set.
 
 APB crossing
 ~~~~~~~~~~~~

@@ -130,9 +130,10 @@ it is active.
 
 It also checks in every cycle: the Hall outputs against the inputs two
 cycles earlier (zero in reset), both ready signals low in reset and during
-the initialization, ``ref_ready`` low from the cycle after ``ref_last`` until
-the swap and during every sweep, and ``apb_pready`` low in APB reset. Every
-APB transfer answered OKAY must have at least three wait states.
+the initialization, ``ref_ready`` low from the cycle after a set completes
+until the swap and during every sweep, ``apb_pready`` low in APB reset, and
+``apb_prdata`` unchanged between transfers. Every APB transfer answered OKAY
+must have at least three wait states.
 
 Interval weights and held flag
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -429,11 +430,10 @@ The APB mutant loads zero into the read-data register in every cycle in which
 no response is loaded. Every read still returned the model's data in the
 cycle in which ``apb_pready`` was high, and an error response returns zero
 with or without the mutant, so the mutant only changed ``apb_prdata`` after a
-transfer had completed. The interface specification now states that
-``apb_prdata`` keeps the value of the last completed access between transfers,
-so that the read bus does not toggle while idle, and the testbench checks it
-at every ``clk_apb`` edge without ``apb_pready``. The design already behaved
-so, and the check catches the mutant after the first nonzero read.
+transfer had completed. Between transfers ``apb_prdata`` keeps the value of
+the last completed access, and the testbench checks it at every ``clk_apb``
+edge without ``apb_pready``. That check catches the mutant after the first
+nonzero read.
 
 Not covered
 -----------
@@ -447,8 +447,7 @@ Not covered
   zero and never checked.
 * ``STATUS.INIT_BUSY`` is not compared, because the initialization ends
   within an APB transfer or two of the write that starts it.
-* ``smp_last`` on beat 0 is not sent, although the specification now says
-  it truncates the sweep there.
+* ``smp_last`` on beat 0 is not sent, although it truncates the sweep there.
 * ``CTRL.INIT`` while a reference set is filling or a sweep is pending is not
   tested.
 * Which coils an overrun pass had dispatched is not checked; only the flag is.
@@ -460,28 +459,7 @@ Not covered
   checked against 24, the dispatch interval with one multiplier.
 * The estimates are compared with the model, not judged against the plant:
   the runs print the rms error against the plant's R and L for information.
-* ``apb_prdata`` is compared only in the cycle in which ``apb_pready``
-  completes a transfer, because the interface specification defines it only
-  there. A fault that changes the read data after that cycle is not seen.
 * The step 6 passes see ``den`` only through the words it changes. An error
   of a few units in a ``den`` near 2^23 can round away in ``rd``. Only the
   passes with ``LAMBDA`` 0x015555 and 0x02AAAA keep ``den`` near 2^17 for
   the carries that stop at the low bits.
-
-Open questions
---------------
-
-These points of the documents can be read more than one way, or disagree.
-The testbench's reading is given with each.
-
-* Memory initialization "two cycles after the core reset synchronizer
-  releases": the cycle is not visible at the ports. The testbench requires
-  the ready signals low for the 64 cycles that follow the second rising edge
-  of ``clk_core`` that samples ``rst_core_n`` high.
-* ``STATUS.BUS_FLOOR_SEEN`` written with 1 while the floor still holds: the
-  testbench expects the bit to stay set.
-* A reference set that completes at beat 63 without ``ref_last``: the
-  testbench holds ``ref_ready`` low from then until the swap, as after
-  ``ref_last``, so the discarded beats move only after the swap.
-* ``IRQ_EN``: the testbench takes its bits 1, 2, 4 and 5 as the enables of
-  the same status bits.

@@ -42,8 +42,16 @@ and the PWM band, with its dense gated clocks, in the east.
 ## RTL freeze and outline
 
 RTL freeze is declared at commit 26c7892. From there on an RTL change needs
-a reason from a report, a review finding or a failing test, and none has
-been made. The outline was computed from the frozen netlist after scan
+a reason from a report, a review finding or a failing test. The freeze has
+been lifted twice:
+
+| Commit | Files | Change | Reason |
+|---|---|---|---|
+| e58b494 | rtl/cca_loop.sv, rtl/akita_cca.sv | clock gate on the loop datapath | the power breakdown of rebuild-9 put 28.1 of 104.7 mW in the 2,249 ungated loop registers |
+| c67364d | rtl/cca_pwm.sv, rtl/cca_pwm_group.sv | deadtime hold in the PWM gate stage | a load event that changed a duty word, or a carrier restart, could turn a switch on less than `PWM_DEADTIME` cycles after its partner turned off (specification, Gate commands) |
+
+Releases 1.0 and 1.1 are built from the RTL of 26c7892. The RTL on main is
+that of c67364d. The outline was computed from the frozen netlist after scan
 insertion for 52% utilization and is fixed in the floorplan: the die is
 2,042.88 x 1,459.08 um (2.981 mm2, ratio 1.4001, long side east-west) and
 the core 2,012.16 x 1,428.84 um, at 51.92% utilization.
