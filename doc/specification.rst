@@ -724,22 +724,34 @@ follows:
      - ``o >= nb + DT`` and not ``o < nb``
 
 A switch is on in cycle t+1 when ``pwm_on`` is high in cycle t, it is
-wanted in cycle t, and it is either on in cycle t or allowed to turn on. It
-is allowed to turn on when DT is 0, or when its partner is off in cycle t
-and has been off in each of the DT cycles t-DT+1 to t. It is also allowed
-when it is itself the switch of its leg that turned off last, because its
-partner was off all the while. A write that changes ``PWM_DEADTIME``
-counts as a turn-off of both switches of every leg at the end of the cycle
-after the write takes effect, and after it neither switch has turned off
-last. After reset neither has, and both are allowed.
+wanted in cycle t, and it is either on in cycle t or allowed to turn on.
+With DT = 0 every switch is allowed. Otherwise a switch is allowed to turn
+on when its partner is off in cycle t and both of these hold:
+
+* it was the last switch of its leg to be on, or no jump of group g falls in
+  cycles t-DT+1 to t;
+* no settings write is pending for group g, or every switch of the group
+  has been off in cycles t-DT+1 to t.
+
+A jump is a cycle in which the comparisons can move by more than one step
+of the triangle: the cycle after each load event, and the cycle in which a
+carrier restart makes ``cnt`` 0 (cycle t+3 under Carrier) when it gives
+``ph_g`` another value than the cycle would have had without the restart. A
+settings write is a write to ``PWM_PEAK``, ``PWM_DEADTIME`` or any
+``GROUP_OFFSET``. It is pending for every group from the cycle after it
+takes effect until the group's switches have all been off for DT cycles
+after it, and that cycle counts as one with a switch on. The last switch of a leg to be on is the one
+that was on in the latest cycle in which either was, and the low side after
+reset.
 
 Leg A's high side is on while the triangle is below ``h + o`` and leg B's
 while it is below ``PEAK - h - o``, so the bridge voltage averages
 ``vbus * d``. Each leg's two switches are never on together, and a switch
 never turns on until its partner has been off for DT cycles. While the
 carrier and the active word move smoothly, the thresholds alone give
-exactly DT cycles. A load event that changes the word, a carrier restart, or
-a settings change can make a switch wanted sooner, and it then waits. All
+exactly DT cycles, and the rules above delay no switch. A jump can make a
+switch wanted sooner: if its partner turned off in the jump or in the DT
+cycles before it, it waits until DT cycles after the jump. All
 256 commands are low when ``pwm_on`` is low: in reset, during memory
 initialization, while ``CTRL.PWM_EN`` is low, and while ``floor_hold``
 holds. With beat 0 accepted in cycle a, ``floor_hold`` is decided from that

@@ -42,11 +42,9 @@ module cca_pwm
   logic [3:0][12:0]   rise_base;
   logic [3:0][12:0]   fall_base;
 
-  logic [7:0]         dead_setting;
   logic [7:0]         dead_load;
   logic               dead_none;
-  logic [7:0]         settle_count;
-  logic               dead_settled;
+  logic               settings_write;
 
   logic               pwm_on;
   logic [7:0]         prescale;
@@ -152,28 +150,18 @@ module cca_pwm
     fall_base <= fall_sum;
   end
 
-  // Register the deadtime for the gate stages, one less for their counts.
-  // After a change no switch turns on for the new deadtime, as if every leg
-  // had just turned off.
+  // Register the deadtime for the gate stages, one less for their counts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dead_setting <= 8'd0;
       dead_load <= 8'd0;
       dead_none <= 1'b1;
-      settle_count <= 8'd0;
+      settings_write <= 1'b0;
     end else begin
-      dead_setting <= cfg.pwm_deadtime;
       dead_load <= cfg.pwm_deadtime - 8'd1;
       dead_none <= cfg.pwm_deadtime == 8'd0;
-      if (cfg.pwm_deadtime != dead_setting) begin
-        settle_count <= cfg.pwm_deadtime;
-      end else if (settle_count != 8'd0) begin
-        settle_count <= settle_count - 8'd1;
-      end
+      settings_write <= cfg.carrier_write;
     end
   end
-
-  assign dead_settled = settle_count == 8'd0;
 
   // Gate enable
   assign pwm_on = cfg.pwm_en & ~init_busy & ~floor_hold;
@@ -231,7 +219,7 @@ module cca_pwm
       .fall_base    (fall_base),
       .dead_load    (dead_load),
       .dead_none    (dead_none),
-      .dead_settled (dead_settled),
+      .settings_write (settings_write),
       .pwm_on       (pwm_on),
       .tick         (tick),
       .sweep_start  (sweep_start),

@@ -12,7 +12,7 @@ module cca_pwm_group (
   input  logic [3:0][12:0]        fall_base,
   input  logic [7:0]              dead_load,
   input  logic                    dead_none,
-  input  logic                    dead_settled,
+  input  logic                    settings_write,
   input  logic                    pwm_on,
   input  logic                    tick,
   input  logic                    sweep_start,
@@ -46,9 +46,17 @@ module cca_pwm_group (
   logic [31:0]              gate_want;
   logic [31:0]              gate_next;
   logic [31:0]              permit;
-  logic [15:0][7:0]         dead_count;
-  logic [15:0]              dead_over;
   logic [15:0]              last_on;
+  logic                     load_seen;
+  logic                     restart_moved;
+  logic                     disturb;
+  logic [7:0]               hold_count;
+  logic                     hold_over;
+  logic                     any_on;
+  logic [7:0]               idle_count;
+  logic                     idle_over;
+  logic                     settings_pending;
+  logic                     settings_clear;
 
   logic                     fresh;
   logic                     take;
@@ -186,34 +194,77 @@ module cca_pwm_group (
     end
   end
 
-  // Hold each switch off until its partner has been off for the deadtime.
-  // The thresholds give the deadtime only while the carrier and the duty word
-  // move smoothly, so a load, a restart or a settings change could otherwise
-  // swap a leg's switches in one cycle. The switch that was on last may turn
-  // straight back on, because its partner was already off.
+  // Mark the cycles in which the comparisons jump: the first cycle with newly
+  // loaded words, and the first cycle after a restart that moves the phase
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_seen <= 1'b0;
+      restart_moved <= 1'b0;
+    end else begin
+      load_seen <= load;
+      restart_moved <= restart & (offset != phase_ahead);
+    end
+  end
+
+  assign disturb = load_seen | restart_moved;
+
+  // Count the deadtime from the last jump
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_count <= 8'd0;
+    end else if (disturb) begin
+      hold_count <= dead_load;
+    end else if (hold_count != 8'd0) begin
+      hold_count <= hold_count - 8'd1;
+    end
+  end
+
+  assign hold_over = (hold_count == 8'd0) & ~disturb;
+
+  // Count the deadtime from the last cycle with any switch of the group on,
+  // and from a settings write, which stays pending until the count runs out
+  assign any_on = |gate;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_count <= 8'd0;
+      settings_pending <= 1'b0;
+    end else begin
+      if (any_on | settings_write) begin
+        idle_count <= dead_load;
+      end else if (idle_count != 8'd0) begin
+        idle_count <= idle_count - 8'd1;
+      end
+      settings_pending <= settings_write | settings_pending & ~idle_over;
+    end
+  end
+
+  assign idle_over = (idle_count == 8'd0) & ~any_on & ~settings_write;
+  assign settings_clear = idle_over | ~(settings_pending | settings_write);
+
+  // Let a switch turn on once its partner is off, outside the deadtime after
+  // a jump unless it was itself the last on, and after a settings write only
+  // once the whole group has been off for the deadtime. While the carrier and
+  // the words move smoothly the thresholds alone give the deadtime, and a
+  // jump could otherwise swap a leg's switches in one cycle.
   always_comb begin
     for (int k = 0; k < 16; k++) begin
-      dead_over[k] = dead_count[k] == 8'd0;
-      permit[2*k+0] = dead_none | ~gate[2*k+1] & dead_settled & (dead_over[k] | last_on[k]);
-      permit[2*k+1] = dead_none | ~gate[2*k+0] & dead_settled & (dead_over[k] | ~last_on[k]);
+      permit[2*k+0] = dead_none | ~gate[2*k+1] & settings_clear & (hold_over | last_on[k]);
+      permit[2*k+1] = dead_none | ~gate[2*k+0] & settings_clear & (hold_over | ~last_on[k]);
     end
     for (int s = 0; s < 32; s++) begin
       gate_next[s] = gate_want[s] & (gate[s] | permit[s]);
     end
   end
 
-  // Count the deadtime down from the last cycle in which either switch is on
+  // Remember which switch of each leg was on last
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dead_count <= '0;
       last_on <= '0;
     end else begin
       for (int k = 0; k < 16; k++) begin
         if (gate[2*k] | gate[2*k+1]) begin
-          dead_count[k] <= dead_load;
           last_on[k] <= gate[2*k];
-        end else if (!dead_over[k]) begin
-          dead_count[k] <= dead_count[k] - 8'd1;
         end
       end
     end

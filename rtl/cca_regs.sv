@@ -113,6 +113,7 @@ module cca_regs
   logic       index_mapped;
   logic       index_read_only;
   logic       group_select;
+  logic       carrier_write;
   logic [2:0] group_index;
   logic       window_read_only;
   logic       request_error;
@@ -233,6 +234,15 @@ module cca_regs
           end
         end
       endcase
+    end
+  end
+
+  // mark a write of the carrier settings, in the cycle in which it takes effect
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier_write <= 1'b0;
+    end else begin
+      carrier_write <= register_write && (index == IDX_PWM_PEAK || index == IDX_PWM_DEADTIME || group_select);
     end
   end
 
@@ -437,6 +447,7 @@ module cca_regs
   assign cfg.pwm_deadtime = pwm_deadtime;
   assign cfg.w_tick = w_tick;
   assign cfg.group_offset = group_offset;
+  assign cfg.carrier_write = carrier_write;
   assign cfg.est_lambda = est_lambda;
   assign cfg.est_inv_lambda = est_inv_lambda;
   assign cfg.est_exc_th = est_exc_th;
