@@ -48,10 +48,11 @@ been lifted twice:
 | Commit | Files | Change | Reason |
 |---|---|---|---|
 | e58b494 | rtl/cca_loop.sv, rtl/akita_cca.sv | clock gate on the loop datapath | the power breakdown of rebuild-9 put 28.1 of 104.7 mW in the 2,249 ungated loop registers |
-| c67364d | rtl/cca_pwm.sv, rtl/cca_pwm_group.sv | deadtime hold in the PWM gate stage | a load event that changed a duty word, or a carrier restart, could turn a switch on less than `PWM_DEADTIME` cycles after its partner turned off (specification, Gate commands) |
+| 82c1c3d | rtl/cca_pkg.sv, rtl/cca_regs.sv, rtl/cca_pwm.sv, rtl/cca_pwm_group.sv | deadtime hold in the PWM gate stage | a load event that changed a duty word, or a carrier restart, could turn a switch on less than `PWM_DEADTIME` cycles after its partner turned off (specification, Gate commands) |
 
-Releases 1.0 and 1.1 are built from the RTL of 26c7892. The RTL on main is
-that of c67364d. The outline was computed from the frozen netlist after scan
+Releases 1.0 and 1.1 are built from the RTL of 26c7892. Release 1.2 was not
+cut, and its run rebuild-13 was built from the RTL of e58b494. The RTL on
+main is that of 82c1c3d. The outline was computed from the frozen netlist after scan
 insertion for 52% utilization and is fixed in the floorplan: the die is
 2,042.88 x 1,459.08 um (2.981 mm2, ratio 1.4001, long side east-west) and
 the core 2,012.16 x 1,428.84 um, at 51.92% utilization.
