@@ -739,8 +739,10 @@ carrier restart makes ``cnt`` 0 (cycle t+3 under Carrier) when it gives
 ``ph_g`` another value than the cycle would have had without the restart. A
 settings write is a write to ``PWM_PEAK``, ``PWM_DEADTIME`` or any
 ``GROUP_OFFSET``. It is pending for every group from the cycle after it
-takes effect until the group's switches have all been off for DT cycles
-after it, and that cycle counts as one with a switch on. The last switch of a leg to be on is the one
+takes effect until the group's switches have all been off for DT cycles, so
+it holds only a group that had a switch on in the last DT cycles. The cycle
+after a ``PWM_DEADTIME`` write takes effect counts as one with a switch on
+in every group. The last switch of a leg to be on is the one
 that was on in the latest cycle in which either was, and the low side after
 reset.
 

@@ -27,6 +27,7 @@ package cca_pkg;
     logic [7:0] w_tick;
     logic [7:0][12:0] group_offset;
     logic carrier_write;
+    logic deadtime_write;
     logic [23:0] est_lambda;
     logic [23:0] est_inv_lambda;
     logic [15:0] est_exc_th;

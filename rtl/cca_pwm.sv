@@ -45,6 +45,7 @@ module cca_pwm
   logic [7:0]         dead_load;
   logic               dead_none;
   logic               settings_write;
+  logic               deadtime_write;
 
   logic               pwm_on;
   logic [7:0]         prescale;
@@ -156,10 +157,12 @@ module cca_pwm
       dead_load <= 8'd0;
       dead_none <= 1'b1;
       settings_write <= 1'b0;
+      deadtime_write <= 1'b0;
     end else begin
       dead_load <= cfg.pwm_deadtime - 8'd1;
       dead_none <= cfg.pwm_deadtime == 8'd0;
       settings_write <= cfg.carrier_write;
+      deadtime_write <= cfg.deadtime_write;
     end
   end
 
@@ -220,6 +223,7 @@ module cca_pwm
       .dead_load    (dead_load),
       .dead_none    (dead_none),
       .settings_write (settings_write),
+      .deadtime_write (deadtime_write),
       .pwm_on       (pwm_on),
       .tick         (tick),
       .sweep_start  (sweep_start),

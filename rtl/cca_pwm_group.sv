@@ -13,6 +13,7 @@ module cca_pwm_group (
   input  logic [7:0]              dead_load,
   input  logic                    dead_none,
   input  logic                    settings_write,
+  input  logic                    deadtime_write,
   input  logic                    pwm_on,
   input  logic                    tick,
   input  logic                    sweep_start,
@@ -221,8 +222,9 @@ module cca_pwm_group (
 
   assign hold_over = (hold_count == 8'd0) & ~disturb;
 
-  // Count the deadtime from the last cycle with any switch of the group on,
-  // and from a settings write, which stays pending until the count runs out
+  // Count the deadtime from the last cycle with any switch of the group on, or
+  // with a deadtime write. A settings write stays pending until the count has
+  // run out, so it only holds a group that was on within the deadtime.
   assign any_on = |gate;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -230,7 +232,7 @@ module cca_pwm_group (
       idle_count <= 8'd0;
       settings_pending <= 1'b0;
     end else begin
-      if (any_on | settings_write) begin
+      if (any_on | deadtime_write) begin
         idle_count <= dead_load;
       end else if (idle_count != 8'd0) begin
         idle_count <= idle_count - 8'd1;
@@ -239,7 +241,7 @@ module cca_pwm_group (
     end
   end
 
-  assign idle_over = (idle_count == 8'd0) & ~any_on & ~settings_write;
+  assign idle_over = (idle_count == 8'd0) & ~any_on & ~deadtime_write;
   assign settings_clear = idle_over | ~(settings_pending | settings_write);
 
   // Let a switch turn on once its partner is off, outside the deadtime after

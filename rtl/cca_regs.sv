@@ -114,6 +114,7 @@ module cca_regs
   logic       index_read_only;
   logic       group_select;
   logic       carrier_write;
+  logic       deadtime_write;
   logic [2:0] group_index;
   logic       window_read_only;
   logic       request_error;
@@ -241,8 +242,10 @@ module cca_regs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       carrier_write <= 1'b0;
+      deadtime_write <= 1'b0;
     end else begin
       carrier_write <= register_write && (index == IDX_PWM_PEAK || index == IDX_PWM_DEADTIME || group_select);
+      deadtime_write <= register_write && index == IDX_PWM_DEADTIME;
     end
   end
 
@@ -448,6 +451,7 @@ module cca_regs
   assign cfg.w_tick = w_tick;
   assign cfg.group_offset = group_offset;
   assign cfg.carrier_write = carrier_write;
+  assign cfg.deadtime_write = deadtime_write;
   assign cfg.est_lambda = est_lambda;
   assign cfg.est_inv_lambda = est_inv_lambda;
   assign cfg.est_exc_th = est_exc_th;
