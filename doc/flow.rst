@@ -529,16 +529,22 @@ their centre. The new buffer is a sibling of the leaf buffer, fed from the
 leaf buffer's own input net, so the far sinks keep their level; only where
 the leaf net's driver is not a buffer, or its input net already has eight
 loads, is it fed from the leaf net, and the near sinks then get a buffer of
-their own too. A first version fed it from the leaf net beside the
+their own too. Where every sink of a leaf buffer is far, the leaf buffer
+itself is moved to their centre, because a sibling would leave it with no
+load. A first version fed it from the leaf net beside the
 registers: that net then drove a buffer and registers, so the corrected
 ``clock_trunk`` walk would count it above the leaf level while the tree
 stage, which puts the clock rule only on nets that drive clock-passing cells
 alone, left it without the rule, and the check would have failed on every
 split net. ``check_clock_levels`` (``flow/lib/clock_levels.tcl``) now stops
 the tree stage, naming the net, on any clock net that drives both
-clock-passing cells and other loads, after the splits and again before the
-rule goes on; ``tests/cases/clock_levels/mixed_net.tcl`` hangs a buffer on
-a leaf net of the tree database and shows it failing. In run grt-sib, all
+clock-passing cells and other loads, or that has a driver and no load,
+after the splits and again before the rule goes on.
+``tests/cases/clock_levels/mixed_net.tcl`` hangs a buffer on a leaf net of
+the tree database and ``tests/cases/clock_levels/unloaded_net.tcl`` takes
+every load off one, and each shows the check failing. An unloaded net
+would take the clock rule and stop the clock pass with a net that has
+nothing to route. In run grt-sib, all
 10 split nets of g-1's placement got a sibling.
 
 The bands and the gated groups do not come out equal, because a gated group

@@ -286,6 +286,7 @@ proc split_clock_fanout {limit} {
 proc split_clock_span {limit cell fanout} {
     upvar #0 block block
     set added 0
+    set moved 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         set driver [$net getFirstOutput]
@@ -311,9 +312,18 @@ proc split_clock_span {limit cell fanout} {
         if {!$leaf || ![llength $far]} continue
         set x [expr {[tcl::mathop::+ {*}[lmap iterm $far {lindex [pin_xy $iterm] 0}]] / [llength $far]}]
         set y [expr {[tcl::mathop::+ {*}[lmap iterm $far {lindex [pin_xy $iterm] 1}]] / [llength $far]}]
+        set driver_inst [$driver getInst]
+
+        # Move a leaf buffer whose sinks are all far, since a sibling would leave it without a load
+        if {![llength $near] && [string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} {
+            place_near $driver_inst $x $y
+            puts [format "clock: %s has all %d sinks beyond %.0f um of its driver, %s moved to (%.1f, %.1f)" \
+                [$net getName] [llength $far] $limit [$driver_inst getName] $x $y]
+            incr moved
+            continue
+        }
         set name clkspan_[$net getName]
         set buffer [clock_buffer $name $cell $x $y]
-        set driver_inst [$driver getInst]
         set parent NULL
         if {[string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} {
             set parent [[$driver_inst findITerm A] getNet]
@@ -339,7 +349,7 @@ proc split_clock_span {limit cell fanout} {
         puts [format "clock: %s has %d sinks beyond %.0f um of its driver, moved onto %s at (%.1f, %.1f), %s" \
             [$net getName] [llength $far] $limit $name $x $y $how]
     }
-    puts "clock: $added buffers added for far leaf sinks"
+    puts "clock: $added buffers added and $moved leaf buffers moved for far leaf sinks"
     return $added
 }
 
