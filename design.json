@@ -71,7 +71,8 @@
       "+test=references",
       "+test=rowload",
       "+test=estimator",
-      "+test=regressor"
+      "+test=regressor",
+      "+test=deadtime"
     ]
   },
   "spec": "doc/specification.rst",

@@ -15,8 +15,10 @@ Reference model
 
 The package holds the arithmetic of the specification as pure functions
 (``sweep_values``, ``loop_coil``, ``est_coil``, ``gate_bits``, ``triangle``,
-``load_event``) and the class ``cca_model``, which keeps the state that
-reaches a port:
+``load_event``), the deadtime hold of the gate commands (``group_hold_step``
+for the jump, idle and pending state of a group, ``leg_gates`` for the
+switches that a leg turns on) and the class ``cca_model``, which keeps the
+state that reaches a port:
 
 * the register file, with the reset values, field widths and error rules of
   the interface specification, the write-holding register of the memory
@@ -128,6 +130,22 @@ the gate rule of the specification, all low while ``pwm_on`` is low
 a'+1). A wrong PWM word changes the gates within the half-period in which
 it is active.
 
+The wanted bits come from ``gate_bits``, and ``leg_gates`` then applies the
+deadtime hold. The hold reads the gate commands that were seen in the
+previous cycle, the switch of each leg that was on last, and a group hold
+that the testbench steps with ``group_hold_step`` from the jumps (the cycle
+after each load event, and a restart that moves the count), the settings
+writes it issues and the observed gates. A wrong turn-on therefore fails in
+the cycle in which it appears, and the tracking then follows the gates that
+the design drives.
+
+Independently of the rule, an end-to-end check runs in every cycle of every
+run on all 256 commands. A switch that turns on in cycle t must have had its
+partner off in the ``PWM_DEADTIME`` cycles before t, and the two switches of
+a leg are never on together. The failure names the bit, the switch, the cycle
+and the gap. Every run prints the number of turn-ons, the shortest gap and
+the switch-cycles that the hold delayed.
+
 It also checks in every cycle: the Hall outputs against the inputs two
 cycles earlier (zero in reset), both ready signals low in reset and during
 the initialization, ``ref_ready`` low from the cycle after a set completes
@@ -169,7 +187,15 @@ allowed one and nothing else:
      - any; that group's regressor words become unknown
    * - ``CTRL.PWM_EN`` written while gates are running
      - gates either all low or as predicted, per cycle, until the write
-       completes; ``pwm_on`` for the held flag is taken from the gates
+       completes; ``pwm_on`` for the held flag is taken from the gates. All
+       low is accepted only for every group at once
+   * - A write of ``PWM_PEAK``, ``PWM_DEADTIME`` or ``GROUP_OFFSET``, which
+       takes effect in an unknown cycle of its transfer
+     - each cycle of the transfer as the cycle in which the write takes
+       effect, each with its own group holds, until the gates contradict it
+   * - Carrier restart from a count that the testbench does not know (the
+       first ``carrier_sync`` after reset or a carrier change)
+     - the restart as a jump of every group, or as no jump
    * - Parameter and covariance words read while the estimator runs
      - each half equal to the same half of the model's word within three
        passes of the read
@@ -284,12 +310,30 @@ Runs
      - the y field of one coil per group after every sweep, all regressors
        and loop state at the end
      - C2
+   * - ``+test=deadtime``
+     - Reset values with ``CTRL`` 1 and every duty zero, carrier restart
+       while group 3's high sides are on (its triangle jumps to 1248), and a
+       restart in the cycle in which the count wraps (every offset 843); duty
+       words swinging between +797 and -798 (``VLIMIT`` 0x7FFF, Kp 20000,
+       Ki 0, bus 0x6000, currents of about -8000 and +8000 in turn, a sweep
+       every 1,667 cycles), then with ``DMAX`` 0x7FFF and ``VDT`` 0;
+       ``PWM_EN`` low for about one APB transfer; ``PWM_DEADTIME`` 120, 0,
+       40 and 40 again written with the PWM off and the PWM enabled at once;
+       ``GROUP_OFFSET[3]`` written again with the gates off for less and for
+       more than the deadtime
+     - gates in every cycle and the end-to-end check; the low sides of
+       bridges 24 to 31 on exactly 40 cycles after their high sides; no gap
+       below the deadtime and some switch held in each case; a switch that
+       was on last back at once after ``PWM_EN``; no turn-on before the
+       deadtime after a ``PWM_DEADTIME`` write or a settings write that
+       holds; every group back at once after a settings write on idle gates
+     -
 
 Results
 -------
 
 The table gives the last run of every run with the default seed, from
-sign-off's bench check with two cores (Verilator 5.046), on the RTL as
+sign-off's bench check with eight cores (Verilator 5.046), on the RTL as
 committed when the table was made. Seeds 2 and 3 and a ``clk_core`` period
 of 10 ns give the same verdicts.
 
@@ -302,13 +346,13 @@ of 10 ns give the same verdicts.
      - Figures and notes
    * - ``+test=workload``
      - pass
-     - 1.1 s
+     - 0.7 s
      - ``sweep_latency_cycles`` 142, ``estimator_cycles_per_coil`` 24; row 7
        loaded at cycle 145 in 24 of 24 sweeps; 128 midway reads and all
        windows equal to the model; the estimator moved all 64 coils
    * - ``+test=resets``
      - pass
-     - 1.8 s
+     - 1.5 s
      - every reset across a transfer left whole words. An earlier version of
        the run planned a recovery sweep's beat 0 before the previous sweep
        had drained and failed on the wait; the run now allows beat 0 to wait
@@ -316,48 +360,55 @@ of 10 ns give the same verdicts.
        specification states
    * - ``+test=streams``
      - pass
-     - 0.5 s
+     - 0.4 s
      -
    * - ``+test=apb``
      - pass
-     - 0.9 s
+     - 0.6 s
      -
    * - ``+test=pwm``
      - pass
-     - 0.3 s
+     - 0.5 s
      -
    * - ``+test=extremes``
      - pass
-     - 0.7 s
+     - 0.6 s
      -
    * - ``+test=references``
      - pass
-     - 0.7 s
+     - 0.4 s
      - a set whose ``ref_last`` came 5 or more cycles before beat 0 was
        used, 4 or fewer was not, as the model predicts
    * - ``+test=rowload``
      - pass
-     - 0.5 s
+     - 0.6 s
      - row g written 29 + 16g or 30 + 16g cycles after beat 0, by the slot
        phase of beat 0; row 7 at 141 and 142, and ``SWEEP_LAT_MAX`` 142
    * - ``+test=estimator``
      - pass
-     - 3.7 s
+     - 2.0 s
      - the low bits change the update of 7 of 8 coils; idle coils unchanged
        over ten sweeps; the step 11 and step 6 passes below reached every
        planned value but one, and every covariance and parameter word
        matched the model
    * - ``+test=regressor``
      - pass
-     - 0.5 s
+     - 0.4 s
      - measured weights 64, 0, 64, 58 or 59, 58 or 59, 48 or 49, 29 or 30 and
        6 or 7 sixty-fourths
+   * - ``+test=deadtime``
+     - pass
+     - 0.7 s
+     - low sides on 40 cycles after their high sides at both restarts, which
+       is 31 cycles after the restart where the count wraps; shortest gap 40
+       cycles in both swings, with 12,960 and 24,320 switch-cycles held;
+       first turn-on 129 cycles after a ``PWM_DEADTIME`` 120 write began
 
-All ten runs together take about 11 s on the RTL (10.7 s in the last bench
-check), and sign-off's bench check passes them all. Seeds 2 and 3 and the
-10 ns period were repeated for the estimator run after its last change.
-Sign-off's coverage check measured 99.4% of the RTL's lines and 98.3% of its
-branches before the directed estimator passes below were added.
+All eleven runs together take about 9 s on the RTL (8.4 s in the last bench
+check), and sign-off's bench check passes them all. The workload run shows no
+switch held by the deadtime, as the specification expects of smooth
+operation. Sign-off's coverage check measures 99.6% of the RTL's lines and
+98.5% of its branches.
 
 The estimator run ends with ten directed passes, added because three mutants
 in the estimator's comparator and adders survived the other cases. In every
@@ -394,9 +445,10 @@ windows are compared with the model.
 Note that these settings of ``EST_LAMBDA`` and ``EST_INV_LAMBDA`` lie outside
 their use as a forgetting factor. They are there to place the sums.
 
-Sign-off's mutant check (default draw) catches 30 of the 30 drawn mutants
-and 20 of the 20 in control logic (run fn2 of commit 26c7892 with the bench
-below, three cores, 262 s):
+Sign-off's mutant check (default draw) catches 29 of the 30 drawn mutants
+and 20 of the 20 in control logic on the RTL with the deadtime hold by
+carrier jumps (eight cores, 219 s). The table lists the mutants that
+survived an earlier form of the bench:
 
 .. list-table::
    :header-rows: 1
@@ -420,6 +472,20 @@ below, three cores, 262 s):
        in every cycle
      - survived
      - caught by the read-data hold check in every run with a nonzero read
+   * - ``cca_pwm_group`` line 238, bit 6 of the held ``idle_count`` of group 0
+       stuck at 1, so the idle count restarts at 64 after it runs out
+     - survived
+     - caught by the deadtime run, settings write after the gates have been
+       off for longer than the deadtime
+   * - ``cca_pwm_group`` line 206, ``offset != phase_ahead`` stuck at 1, so
+       every restart of group 2 is a jump (seed 2)
+     - survived
+     - caught by the deadtime run, restart where the count wraps
+
+The survivor of the default draw, ``carrier_write`` in ``cca_regs`` without
+its reset, cannot change an output. The flop takes ``register_write``, which
+is low while the core is in reset, at every clock edge of the reset, and the
+PWM holds ``settings_write`` in reset until then.
 
 The step 6 mutant was first caught only by a random value of s with a carry
 that stopped at bit 21. The family of carries that stop at each zero bit of
@@ -459,6 +525,17 @@ Not covered
   checked against 24, the dispatch interval with one multiplier.
 * The estimates are compared with the model, not judged against the plant:
   the runs print the rms error against the plant's R and L for information.
+* Sign-off's mutant draws with seeds 2 and 3 leave survivors outside the PWM
+  (in ``cca_sram``, ``cca_reset_sync``, ``cca_multiplier``, ``cca_sync``,
+  ``cca_reference_input``, ``cca_reciprocal`` and ``cca_est_lane``), which
+  no test has yet been written to catch. Only the default draw is judged.
+* A restart from an unknown count that is taken as no jump gets no jumps from
+  the load events of the cycles before it, which the testbench cannot place.
+  The count wraps to 0 in the restart cycle once in 2 PEAK restarts.
+* A write of ``PWM_DEADTIME``, or one that leaves ``PWM_PEAK`` or a
+  ``GROUP_OFFSET`` unchanged, is taken not to move a load event in its three
+  settling cycles, since load events depend on neither. A write that changes
+  the carrier is followed by a new alignment.
 * The step 6 passes see ``den`` only through the words it changes. An error
   of a few units in a ``den`` near 2^23 can round away in ``rd``. Only the
   passes with ``LAMBDA`` 0x015555 and 0x02AAAA keep ``den`` near 2^17 for

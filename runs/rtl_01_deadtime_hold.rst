@@ -35,8 +35,8 @@ gave 68,407 cells without buffers and was not taken. Each form is over the
 limit file's 66,000 cells, and the count per leg also breaks the outline's
 utilization band, so c67364d was not taken to placement.
 
-dt-2, a hold by carrier jumps (82c1c3d)
----------------------------------------
+dt-2, a hold by carrier jumps (82c1c3d, 8d863fa)
+------------------------------------------------
 
 While the carrier and the words move smoothly the thresholds alone give
 exactly DT cycles, so a timer is only needed after a jump of the
@@ -46,8 +46,13 @@ from its last cycle with any switch on, and each leg keeps one flop, which
 switch was on last. A switch may turn on when its partner is off and either
 it was the last on or no jump fell in the last DT cycles. A write of
 ``PWM_PEAK``, ``PWM_DEADTIME`` or a ``GROUP_OFFSET`` stops every turn-on in a
-group until the whole group has been off for DT cycles. The rule is in the
-specification, Gate commands.
+group until the whole group has been off for DT cycles. In 82c1c3d the
+write itself restarted that count, so a group that had long been off still
+waited DT cycles after each write. The testbench writes the carrier settings
+with the PWM off and enables it a few APB transfers after the last one,
+which could fall inside that wait, so 8d863fa restarts the count only on a
+``PWM_DEADTIME`` write, where a larger deadtime must be waited out in full.
+The rule is in the specification, Gate commands.
 
 Near a turning point of an unchanged word, a leg whose partner turned off
 before the load event cannot want its other switch within DT cycles after
@@ -63,17 +68,21 @@ longer than DT from the turn-off.
      - Before (0273809)
      - dt-1 (c67364d)
      - dt-2 (82c1c3d)
+     - dt-2 (8d863fa)
    * - Cells without buffers
      - 62,381
      - 67,733
      - 65,090
+     - 65,341
    * - Flops
      - 9,470
      - 10,647
      - 9,761
+     - 9,763
    * - Floorplan check, utilization
      - pass
      - fail, 56.06%
-     - pass, 52.91% (run rebuild-14)
+     - pass, 52.91% (rebuild-14, stopped in global routing)
+     - see rebuild-15
 
 Not checked here: timing, which the layout run gives.
