@@ -182,7 +182,7 @@ $(HANDOFF)/akita_cca.lef: $(STAMPS)/handoff.hash
 		--copy-manifest runs/handoff_manifest.txt --copy-figures runs/handoff_figures.txt
 
 # Checks on the placed design
-$(STAMPS)/checks.hash: $(BUILD_DIR)/4_place.odb flow/lib/check_design.tcl flow/lib/scan_procs.tcl scripts/check_floorplan.tcl $(SESSION) \
+$(STAMPS)/checks.hash: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/4_place.odb flow/lib/check_design.tcl flow/lib/scan_procs.tcl scripts/check_floorplan.tcl $(SESSION) \
 		$(CONSTRAINTS) FORCE
 	$(stamp)
 

@@ -1004,8 +1004,12 @@ for each and exits with an error on any ``FAIL``.
    * - Target
      - Pass condition
    * - Utilization
-     - cells and macros over the core within 0.52 +/- 0.03, placement repair
-       buffers left out and reported beside it
+     - cells after scan insertion and macros over the core, on the floorplan
+       database, within 0.52 +/- 0.03, as the floorplan stage and the own
+       ``floorplan_figures`` measure it. The placed figure, which grows with
+       the placement's resizing, repair buffers and port buffers, is printed
+       and not judged. ``tests/cases/check_floorplan/extra_cells.tcl`` writes
+       a floorplan database with 6,000 more flops, on which the check fails
    * - Outline
      - die ratio 1.4 +/- 0.005, long side east-west
    * - Macros
