@@ -15,6 +15,19 @@ leaf level runs on Metal4 and Metal5 at double width and spacing.
 Release 1.1 remains the signed-off release. The work on release 1.2 has
 not cut a release, for the reasons given in the next section.
 
+Known defect of releases 1.0 and 1.1
+------------------------------------
+
+In releases 1.0 and 1.1 a switch can turn on less than ``PWM_DEADTIME``
+cycles after its partner turned off, down to the same cycle, when a load
+event changes a duty word or a ``carrier_sync`` restart moves the carrier.
+Both releases set each switch straight from its threshold comparison, which
+gives the deadtime only while the word and the triangle move smoothly. If
+you integrate either release, the gate drivers must enforce the deadtime
+themselves. Main holds each switch off until its partner has
+been off for the deadtime (RTL of 8d863fa, specification, Gate commands),
+and no release carries it yet.
+
 Release 1.2 work
 ----------------
 
