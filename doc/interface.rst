@@ -386,7 +386,10 @@ Where requests meet
      - A rising edge of ``carrier_sync`` at edge t makes ``cnt`` 0 in cycle
        t+3, which is a load event for every group whose offset is 0. The
        old count runs on until cycle t+2, so its load events up to that
-       cycle still happen, and those it would have made later do not.
+       cycle still happen, and those it would have made later do not. A
+       switch whose partner turned off in the ``PWM_DEADTIME`` cycles before
+       a restart that moves the carrier, or before the cycle after a load
+       event, waits until ``PWM_DEADTIME`` cycles after it.
    * - Configuration written mid-operation
      - A register write takes effect in the cycle after the core performs it.
        The per-sweep values (``VLIMIT``, ``DMAX``, ``VDT``, ``VBUS_FLOOR``,
@@ -394,8 +397,10 @@ Where requests meet
        and hold for that sweep. ``PWM_PEAK``, ``PWM_DEADTIME``,
        ``GROUP_OFFSET`` and ``W_TICK`` act on the carrier and gates within
        three cycles of the write, and a load event in those cycles can move;
-       change them with ``PWM_EN`` low. Estimator registers act on the next
-       coil dispatched.
+       change them with ``PWM_EN`` low. A group that had a switch on in the
+       last ``PWM_DEADTIME`` cycles turns nothing on after such a write until
+       all its switches have been off that long. Estimator registers act on
+       the next coil dispatched.
    * - ``CTRL.INIT`` during a sweep
      - Initialization waits until the sweep has drained and the last
        reference beat accepted has been written, in the cycles that the
