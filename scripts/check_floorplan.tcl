@@ -45,6 +45,12 @@ lassign [utilization_of $block] placed_sized placed_utilization
 check {abs($utilization - $target_utilization) <= $utilization_tolerance} \
     [format "utilization %.4f after scan insertion, target %.2f +/- %.2f" $utilization $target_utilization $utilization_tolerance]
 puts [format "check: placed utilization %.3f, %.3f with repair and port buffers (not judged)" $placed_sized $placed_utilization]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
 
 # Outline: 1.4 to 1, long side east-west
 set die [$block getDieArea]
