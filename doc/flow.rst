@@ -540,9 +540,9 @@ split net. ``check_clock_levels`` (``flow/lib/clock_levels.tcl``) now stops
 the tree stage, naming the net, on any clock net that drives both
 clock-passing cells and other loads, or that has a driver and no load,
 after the splits and again before the rule goes on.
-``tests/cases/clock_levels/mixed_net.tcl`` hangs a buffer on a leaf net of
-the tree database and ``tests/cases/clock_levels/unloaded_net.tcl`` takes
-every load off one, and each shows the check failing. An unloaded net
+``tests/cases/clock_levels/bad_net.tcl`` hangs a buffer on a leaf net of
+the tree database (``fault=mixed``) or takes every load off one
+(``fault=unloaded``), and each shows the check failing. An unloaded net
 would take the clock rule and stop the clock pass with a net that has
 nothing to route. In run grt-sib, all
 10 split nets of g-1's placement got a sibling.

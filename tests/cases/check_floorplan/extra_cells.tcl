@@ -2,18 +2,9 @@
 # Bad input of the CI floorplan check: a floorplan database with 6,000 more flops than the netlist \
 exec env CASE_ARGS="$*" openroad -no_init -no_splash -exit "$0"
 
-# Read the arguments
-set options {}
-foreach arg $::env(CASE_ARGS) {
-  lassign [split $arg =] key value
-  dict set options $key $value
-}
-foreach key {db out} {
-  if {![dict exists $options $key]} {
-    puts "extra_cells: usage: extra_cells.tcl db=2_floorplan.odb out=BAD.odb, then run scripts/check_floorplan.tcl with CHECK_SCAN_DB=BAD.odb"
-    exit 1
-  }
-}
+source [file join [file dirname [info script]] .. case_args.tcl]
+set options [case_options extra_cells \
+  "extra_cells.tcl db=2_floorplan.odb out=BAD.odb, then run scripts/check_floorplan.tcl with CHECK_SCAN_DB=BAD.odb" {db out}]
 read_db [dict get $options db]
 set block [ord::get_db_block]
 
