@@ -49,7 +49,11 @@ of commit 28ed014 (runs/rebuild_13_make_signoff.rst), ended with::
 and ``own: 1 failed: clock_trunk``, so no release was cut from it. The
 earlier candidate, trial g-6 of commit 505c6b5, had failed the register
 clock slew at two pins (runs/gate_03_signoff_g6.rst); the far-sink siblings
-of commit 18dfefb closed that on rebuild-13.
+of commit 18dfefb closed that on rebuild-13. Run rebuild-15, the layout of
+main's RTL with the deadtime hold, passed sign-off and every own check with
+the three goals met (runs/rebuild_15_make_signoff.rst). It is not a release
+run, because it was restarted from the tree stage after the flow fix
+cab8aba and signed off at a later commit.
 
 .. list-table::
    :header-rows: 1
@@ -59,94 +63,104 @@ of commit 18dfefb closed that on rebuild-13.
      - 1.1 (rebuild-9)
      - Candidate (g-6)
      - rebuild-13
+     - rebuild-15
    * - Power in the window
      - at most 94.47 mW
      - 104.97 mW
      - 82.90 mW
      - 82.85 mW
+     - 85.00 mW
    * - Power over the whole workload
      - 
      - 92.80 mW
      - not measured
      - 70.53 mW (power-2)
+     - not measured
    * - Clock network with the register clock pins (own ``power_breakdown``)
      - 
      - 75.6 mW
      - 58.5 mW
      - 58.5 mW
+     - 61.3 mW
    * - Setup, every mode and corner
      - at least +0.15 ns
      - +0.334 ns
      - +0.233 ns
      - +0.303 ns
+     - +0.230 ns
    * - Hold, every mode and corner
      - at least +0.05 ns
      - +0.097 ns
      - +0.076 ns
      - +0.099 ns
+     - +0.095 ns
    * - Register clock slew at the typical corner
      - at most 150 ps
      - 101 ps
      - 272 ps at 2 pins
      - 117 ps
+     - 85 ps
    * - Registers behind a clock gate
      - 
      - 3,008 of 9,470
      - 5,225 of 9,470
      - 5,225 of 9,470
+     - 5,225 of 9,763
    * - Delay cells and hold buffers
      - 
      - 55 and 555
      - 94 and 893
      - 94 and 881
+     - 62 and 655
    * - Clock-rule nets, Metal4 and Metal5 at double width
      - 
      - 568 nets, 49,041 and 47,821 um (trunk-4)
      - not measured
      - 632 nets, 56,535 and 53,465 um
+     - 644 nets, 60,988 and 52,724 um
    * - Antenna rule (sign-off)
      - every net
      - pass
      - pass
      - 1 net over
+     - pass
    * - Own ``clock_trunk``
      - pass
      - pass (trunk-4)
      - not run
      - fail on ``clock_sram2_net``
+     - pass
+
+rebuild-13's antenna miss, ``mem_rdata[146]`` at a Metal2 ratio of 270.59
+after three diode rounds, is closed by the ECO's antenna buffer
+(``flow/lib/eco_antenna.tcl``), which ran in rebuild-15's ECO. Its
+``clock_trunk`` miss came from an ECO slew repeater on ``clock_sram2_net``,
+the leaf net from an SRAM clock buffer to two SRAM clock pins, which the
+signal pass had routed in 1,887 um around the held clock wires. On
+rebuild-15 the four SRAM clock nets took 456 to 471 um and no repeater went
+on a clock net.
 
 What is open:
 
-- ``mem_rdata[146]`` kept a Metal2 antenna ratio of 270.59 (rule 200) at a
-  mux input through the ECO's three diode rounds: the net climbs from the
-  mux on about 290 um of Metal2, and the router joined each diode to that
-  run through Metal3. The ECO now puts a ``sg13g2_buf_8`` beside each gate
-  that the diodes leave over the rule (``flow/lib/eco_antenna.tcl``), tried
-  on rebuild-13's second ECO round (trial t-13) but not yet in a release
-  run.
-- The ECO's first round put a slew repeater on ``clock_sram2_net``, the leaf
-  net from an SRAM clock buffer to the clock pins of two SRAMs, whose route
-  took 1,887 um around the held clock wires for pins about 400 um away. The
-  net then drives a buffer without carrying the clock rule, and
-  ``clock_trunk`` fails on it (1 net in one set only, 56 segments off
-  Metal4 and Metal5, 39 shapes under 0.42 um, all on this net). g-6 and
-  rebuild-12 had the same repeater; their own checks were not run. Not yet
-  fixed: the SRAM clock nets need a short route from the tree and route
-  stages, and the repeater step must leave clock nets alone. Moving the SRAM
+- A release run of main: one uninterrupted ``make signoff`` of one commit,
+  then ``signoff run --release``, the hand-off views and this section's
+  checksums.
+- The SRAM clock nets are still routed by the signal pass around the held
+  clock wires, and the repeater step still leaves only clock-rule nets
+  alone, so a layout can again meet rebuild-13's detour. Moving the SRAM
   clock buffers to their pins (trial sram-1) was judged worse at global
   route (setup -0.388 ns, fast hold -0.103 ns after antenna repair, against
   -0.013 and -0.003 ns) and not taken (runs/sram_01_buffer_at_pins.rst).
-- The ECO rounds took 42 and 50 minutes on rebuild-13, most of it in
-  antenna repair and the rerouting of the diodes' nets.
 - The clock group balance on global-route parasitics (design review K3) is
   still not in.
-- The configuration now plants a release fault for ``clock_trunk``
+- The configuration plants a release fault for ``clock_trunk``
   (``clock_trunk_stripped_rule``: ``tests/cases/clock_trunk/strip_rule.tcl``
   takes the rule off ``clock_spine_control1_net``). Run by hand with the
   configuration's build and command on rebuild-13's final layout, the check
   printed the fault's line, ``clock_spine_control1_net is above the leaf
-  level but carries no rule``, beside the ``clock_sram2_net`` failure above;
-  ``signoff run --release`` has not run it yet.
+  level but carries no rule``; ``signoff run --release`` has not run it yet.
+- The ECO rounds took 29 and 19 minutes on rebuild-15 (42 and 50 on
+  rebuild-13).
 
 Release 1.1
 -----------

@@ -83,6 +83,6 @@ longer than DT from the turn-off.
      - pass
      - fail, 56.06%
      - pass, 52.91% (rebuild-14, stopped in global routing)
-     - see rebuild-15
+     - pass, 52.93% (rebuild-15)
 
-Not checked here: timing, which the layout run gives.
+Timing and the rest of sign-off are in the record of rebuild-15, which passed.

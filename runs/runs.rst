@@ -468,3 +468,39 @@ stage did not produce the figure.
      - 0
      - change not taken: setup and fast hold worse than grt-sib after antenna repair
      - 85,030
+   * - `dt-1 <rtl_01_deadtime_hold.rst>`_
+     - c67364d
+     - synthesis and floorplan
+     - 
+     - 
+     - 
+     - 
+     - deadtime count per leg: 67,733 cells without buffers, floorplan check failed (utilization 0.5606)
+     - 67,733 / 56.1%
+   * - `dt-2 <rtl_01_deadtime_hold.rst>`_
+     - 82c1c3d, 8d863fa
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - deadtime hold by carrier jumps: 65,090 and 65,341 cells without buffers
+     - 65,341 / 52.9%
+   * - rebuild-14
+     - 82c1c3d, clean clone
+     - global route (stopped)
+     - 
+     - 
+     - 
+     - 
+     - stopped when 8d863fa changed the settings-write rule; floorplan utilization 0.5291, tree stage 87,121 cells
+     - 87,121 / 61.4%
+   * - `rebuild-15 <rebuild_15_make_signoff.rst>`_
+     - 8d863fa, restarted from the tree stage at cab8aba, sign-off at a2124fa
+     - ``make signoff SIGNOFF_ARGS=--record``
+     - +0.230 (sign-off)
+     - 0 (sign-off)
+     - +0.095 fast (sign-off)
+     - 0
+     - 0; SIGNOFF PASS (28 passed), own 0 failed; power 85.00 mW in the window
+     - 88,723 / 62.2%
