@@ -144,7 +144,8 @@ What is open:
 
 - A release run of main: one uninterrupted ``make signoff`` of one commit,
   then ``signoff run --release``, the hand-off views and this section's
-  checksums.
+  checksums. On rebuild-15's layout ``signoff run --release`` passed (30
+  passed, seven of seven planted faults caught).
 - The SRAM clock nets are still routed by the signal pass around the held
   clock wires, and the repeater step still leaves only clock-rule nets
   alone, so a layout can again meet rebuild-13's detour. Moving the SRAM
@@ -158,7 +159,8 @@ What is open:
   takes the rule off ``clock_spine_control1_net``). Run by hand with the
   configuration's build and command on rebuild-13's final layout, the check
   printed the fault's line, ``clock_spine_control1_net is above the leaf
-  level but carries no rule``; ``signoff run --release`` has not run it yet.
+  level but carries no rule``, and ``signoff run --release`` caught it on
+  rebuild-15's layout.
 - The ECO rounds took 29 and 19 minutes on rebuild-15 (42 and 50 on
   rebuild-13).
 

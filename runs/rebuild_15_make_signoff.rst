@@ -173,6 +173,16 @@ spacing (the own ``clock_trunk`` measures the rule's 0.42 um); power
 activity comes from a simulation without cell delays, so glitch power is
 left out; ``rtl`` rests on 20,000 random cycles for 3 of 32,059 compare
 points and compares with ``scan_en`` = 0 only; IR drop is static with ideal
-supplies at the feed points. Planted faults and the record comparison are
-judged only at a release, and no ``signoff run --release`` was made on this
-layout.
+supplies at the feed points.
+
+Release bars
+------------
+
+``signoff run --release`` ran once on the same layout, in the run's clone
+at efc7871, with an output folder of its own::
+
+    SIGNOFF PASS akita_cca: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+All seven planted faults were caught, ``clock_trunk_stripped_rule`` among
+them, and the record check found the run's figures equal to
+runs/signoff.csv. This does not make rebuild-15 a release run.

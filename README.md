@@ -10,9 +10,11 @@ main's RTL, run rebuild-15, ends with
 
 and `own: 0 failed`, and it meets the power, setup and hold goals of the
 release 1.2 work (85.00 mW in the power window against 1.1's 104.97 mW).
-rebuild-15 is not a release run: it was restarted from the tree stage after
-a flow fix, and signed off at a later commit that changes no input of a
-layout stage (runs/rebuild_15_make_signoff.rst). No release is cut from it.
+`signoff run --release` on the same layout passed too (30 passed, seven of
+seven planted faults caught). rebuild-15 is still not a release run: it was
+restarted from the tree stage after a flow fix, and signed off at a later
+commit that changes no input of a layout stage
+(runs/rebuild_15_make_signoff.rst). No release is cut from it.
 
 The design counts as signed off only when one `make signoff` gives SIGNOFF
 PASS and every own check passes on that run. By that rule release 1.0
@@ -119,7 +121,7 @@ Open:
 
 - No release carries the deadtime hold yet; a release run of main is
   needed (one uninterrupted `make signoff` of one commit, then `signoff run
-  --release`).
+  --release` on it, the hand-off views and release notes).
 - The own `clock_trunk`, which failed on rebuild-13 where the ECO had
   buffered an SRAM clock net routed around the held clock wires, passes on
   rebuild-15 because its four SRAM clock nets took 456 to 471 um. Nothing
