@@ -72,7 +72,8 @@
       "+test=rowload",
       "+test=estimator",
       "+test=regressor",
-      "+test=deadtime"
+      "+test=deadtime",
+      "+test=deadtime_write"
     ]
   },
   "spec": "doc/specification.rst",

@@ -680,7 +680,7 @@ registers only with ``CTRL.PWM_EN`` low, and note that a load event in the
 settling cycles can still move a row's load, and with it ``w_g``, by a few
 cycles. The settings must satisfy PEAK >= 2 and ``OFFSET_g`` < 2*PEAK. Outside
 that range the gate commands may differ from the formulas below, although a
-leg never has both switches on and a switch still waits out the deadtime.
+leg never has both switches on.
 
 Duties
 ~~~~~~

@@ -328,6 +328,17 @@ Runs
        deadtime after a ``PWM_DEADTIME`` write or a settings write that
        holds; every group back at once after a settings write on idle gates
      -
+   * - ``+test=deadtime_write``
+     - Reset values with every duty zero and ``PWM_DEADTIME`` 255, then the
+       same with 0: ``CTRL`` 1, a carrier restart, ``CTRL`` 0 at count 400
+       while group 0's high sides are on, group 0's peak load with the gates
+       off, then ``PWM_DEADTIME`` 40 and ``CTRL`` 1 written from the cycle
+       after that jump
+     - gates in every cycle and the end-to-end check; the low sides of
+       bridges 0 to 7 on more than 40 cycles after the write began and no
+       later than 41 cycles after it ended (the jump holds nothing once the
+       write has taken effect)
+     -
 
 Results
 -------

@@ -209,12 +209,16 @@ module cca_pwm_group (
 
   assign disturb = load_seen | restart_moved;
 
-  // Count the deadtime from the last jump
+  // Count the deadtime from the last jump. A deadtime write clears the count:
+  // it is a settings write, pending from this cycle until the group has been
+  // off for the new deadtime, so no earlier jump can hold a switch after it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_count <= 8'd0;
     end else if (disturb) begin
       hold_count <= dead_load;
+    end else if (deadtime_write) begin
+      hold_count <= 8'd0;
     end else if (hold_count != 8'd0) begin
       hold_count <= hold_count - 8'd1;
     end
