@@ -399,8 +399,11 @@ Where requests meet
        three cycles of the write, and a load event in those cycles can move;
        change them with ``PWM_EN`` low. A group that had a switch on in the
        last ``PWM_DEADTIME`` cycles turns nothing on after such a write until
-       all its switches have been off that long. Estimator registers act on
-       the next coil dispatched.
+       all its switches have been off that long. After a ``PWM_DEADTIME``
+       write every group counts as one with a switch on, so it waits the new
+       deadtime, and a load event or restart before the write holds no
+       switch after it. Estimator registers act on the next coil
+       dispatched.
    * - ``CTRL.INIT`` during a sweep
      - Initialization waits until the sweep has drained and the last
        reference beat accepted has been written, in the cycles that the
