@@ -30,7 +30,11 @@ progress "leaf trees"
 restore_clock_cells $upper_cells
 lower_register_sinks $clock_fanout sg13g2_buf_4
 split_clock_fanout $clock_fanout
-split_clock_span $clock_leaf_span sg13g2_buf_4 $clock_fanout
+# The far-sink sibling is an sg13g2_buf_8 for its gate area (0.7254 um2 against 0.3146 um2 for sg13g2_buf_4): it
+# sits under a spine's Metal4 column, and on rebuild-16's clock pass the buf_4 sibling
+# clkspan_clknet_5_26__leaf_clock_gate_buffer_corridor_0 kept a Metal4 ratio of 260.97 (rule 200) under a 204 um
+# column through three diode rounds, because the router joined each diode to the column through a Metal5 jog.
+split_clock_span $clock_leaf_span sg13g2_buf_8 $clock_fanout
 check_clock_levels
 
 # Upsize the drivers of register clock pins that are slower than the leaf target at the slow corner

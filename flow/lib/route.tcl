@@ -16,6 +16,12 @@ if {$route_pass eq "clock"} {
     progress "clock-rule nets routed"
     lassign [repair_clock_antennas $build_dir/reports/clock_antenna.rpt 3] diodes antennas antenna_markers
     progress "clock-rule antenna repair"
+    # The ECO holds the clock-rule wires and stops on a diode for one of them, as rebuild-16's did after this pass
+    # had left one violation: stop here instead, with the report
+    if {$antennas} {
+        error "clock route: $antennas antenna violations left on clock-rule nets after the diode rounds\
+            ($build_dir/reports/clock_antenna.rpt)"
+    }
     release_nets $held
     check_placement -verbose
     write_db $build_dir/6_2_clock_route.odb
