@@ -524,8 +524,10 @@ can also leave a register far from its leaf buffer: two loop registers in
 the corridor's loop-gate group sat about 600 um from it and reached 272 ps
 of clock slew at the typical corner on the routed layout of trial g-6.
 ``split_clock_span`` therefore gives the register sinks of a leaf net that
-lie more than 200 um from its driver a ``sg13g2_buf_4`` of their own at
-their centre. The new buffer is a sibling of the leaf buffer, fed from the
+lie more than 200 um from its driver a ``sg13g2_buf_8`` of their own at
+their centre. Its gate area (0.7254 um2, against 0.3146 um2 for
+``sg13g2_buf_4``) carries the Metal4 column of the spine above it under the
+antenna rule (run rebuild-16). The new buffer is a sibling of the leaf buffer, fed from the
 leaf buffer's own input net, so the far sinks keep their level; only where
 the leaf net's driver is not a buffer, or its input net already has eight
 loads, is it fed from the leaf net, and the near sinks then get a buffer of
@@ -617,7 +619,14 @@ Because the via stack joins each gate to the whole Metal4 and Metal5 route,
 the long spines break the antenna rule (four nets in run trunk-2). The same
 pass checks the antennas with the other nets still held, puts
 ``sg13g2_antennanp`` diodes on the violating clock-rule nets and routes those
-nets again, for up to three rounds.
+nets again, for up to three rounds. A diode protects a gate only if the
+router joins it to the gate's wire below the violating layer, and on run
+rebuild-16's first clock pass it joined each of three diodes to a 204 um
+Metal4 column through a Metal5 jog, so the sibling buffer under the column
+kept a Metal4 ratio of 260.97 (rule 200). The ECO, which holds the
+clock-rule wires, then stopped on a diode for that net. The pass now stops
+on any antenna violation left on a clock-rule net, and the far-sink
+siblings are ``sg13g2_buf_8`` for their gate area (see Clock tree).
 
 The signal pass holds the clock-rule nets in turn, so that the router routes
 around them and cannot move them. Their Metal4 and Metal5 shapes are held

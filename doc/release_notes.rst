@@ -25,8 +25,8 @@ Both releases set each switch straight from its threshold comparison, which
 gives the deadtime only while the word and the triangle move smoothly. If
 you integrate either release, the gate drivers must enforce the deadtime
 themselves. Main holds each switch off until its partner has
-been off for the deadtime (RTL of 8d863fa, specification, Gate commands),
-and no release carries it yet.
+been off for the deadtime, by the rule of the specification's Gate commands
+(RTL of 03a5ed5), and no release carries it yet.
 
 Release 1.2 work
 ----------------
