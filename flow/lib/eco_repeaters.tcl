@@ -219,10 +219,14 @@ proc insert_wire_repeater {net over_pins master repeater_name} {
         }
         dict set loads $iterm $point
     }
+    # The database escapes the brackets of instance names (u_hall.stage2_data\[10\]$_DFF_PN0_), and the timing
+    # report that names the pins over the limit does not: compare the names without the escapes. With the escapes,
+    # rebuild-16's ECO found no load over the limit on net28325 and left u_hall.stage2_data[10]$_DFF_PN0_/D at
+    # 0.81 ns on 0.438 pF of wire, which sign-off failed at 0.811 ns against 0.8.
     set far 0
     dict for {iterm point} $loads {
-        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        set driver_name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+        set name [string map {\\ {}} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set driver_name [string map {\\ {}} [[$driver getInst] getName]/[[$driver getMTerm] getName]]
         if {$name ni $over_pins && $driver_name ni $over_pins} continue
         if {[dict get $distance $point] > $far} {
             set far [dict get $distance $point]
