@@ -53,7 +53,12 @@ of commit 18dfefb closed that on rebuild-13. Run rebuild-15, the layout of
 main's RTL with the deadtime hold, passed sign-off and every own check with
 the three goals met (runs/rebuild_15_make_signoff.rst). It is not a release
 run, because it was restarted from the tree stage after the flow fix
-cab8aba and signed off at a later commit.
+cab8aba and signed off at a later commit. Run rebuild-16, the layout of
+main's RTL of 03a5ed5 (the deadtime hold with the ``PWM_DEADTIME`` write
+fix), ended with ``SIGNOFF FAIL akita_cca (not signed off): 26 passed; failed: electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record`` and ``own: 0 failed``
+(runs/rebuild_16_make_signoff.rst). It is not a release run either: its
+first call stopped in the ECO, and it went on from the tree stage after the
+flow fix 8e5da7f.
 
 .. list-table::
    :header-rows: 1
@@ -64,17 +69,20 @@ cab8aba and signed off at a later commit.
      - Candidate (g-6)
      - rebuild-13
      - rebuild-15
+     - rebuild-16
    * - Power in the window
      - at most 94.47 mW
      - 104.97 mW
      - 82.90 mW
      - 82.85 mW
      - 85.00 mW
+     - 85.98 mW
    * - Power over the whole workload
      - 
      - 92.80 mW
      - not measured
      - 70.53 mW (power-2)
+     - not measured
      - not measured
    * - Clock network with the register clock pins (own ``power_breakdown``)
      - 
@@ -82,29 +90,34 @@ cab8aba and signed off at a later commit.
      - 58.5 mW
      - 58.5 mW
      - 61.3 mW
+     - 61.8 mW
    * - Setup, every mode and corner
      - at least +0.15 ns
      - +0.334 ns
      - +0.233 ns
      - +0.303 ns
      - +0.230 ns
+     - +0.106 ns
    * - Hold, every mode and corner
      - at least +0.05 ns
      - +0.097 ns
      - +0.076 ns
      - +0.099 ns
      - +0.095 ns
+     - +0.093 ns
    * - Register clock slew at the typical corner
      - at most 150 ps
      - 101 ps
      - 272 ps at 2 pins
      - 117 ps
      - 85 ps
+     - 146 ps
    * - Registers behind a clock gate
      - 
      - 3,008 of 9,470
      - 5,225 of 9,470
      - 5,225 of 9,470
+     - 5,225 of 9,763
      - 5,225 of 9,763
    * - Delay cells and hold buffers
      - 
@@ -112,17 +125,20 @@ cab8aba and signed off at a later commit.
      - 94 and 893
      - 94 and 881
      - 62 and 655
+     - 71 and 725
    * - Clock-rule nets, Metal4 and Metal5 at double width
      - 
      - 568 nets, 49,041 and 47,821 um (trunk-4)
      - not measured
      - 632 nets, 56,535 and 53,465 um
      - 644 nets, 60,988 and 52,724 um
+     - 641 nets, 61,620 and 58,658 um
    * - Antenna rule (sign-off)
      - every net
      - pass
      - pass
      - 1 net over
+     - pass
      - pass
    * - Own ``clock_trunk``
      - pass
@@ -130,22 +146,25 @@ cab8aba and signed off at a later commit.
      - not run
      - fail on ``clock_sram2_net``
      - pass
+     - pass (641 nets)
 
 rebuild-13's antenna miss, ``mem_rdata[146]`` at a Metal2 ratio of 270.59
 after three diode rounds, is closed by the ECO's antenna buffer
-(``flow/lib/eco_antenna.tcl``), which ran in rebuild-15's ECO. Its
+(``flow/lib/eco_antenna.tcl``), which ran in the ECOs of rebuild-15 and
+rebuild-16. Its
 ``clock_trunk`` miss came from an ECO slew repeater on ``clock_sram2_net``,
 the leaf net from an SRAM clock buffer to two SRAM clock pins, which the
 signal pass had routed in 1,887 um around the held clock wires. On
 rebuild-15 the four SRAM clock nets took 456 to 471 um and no repeater went
-on a clock net.
+on a clock net; on rebuild-16 the ECO's four repeaters went on signal nets.
 
 What is open:
 
 - A release run of main: one uninterrupted ``make signoff`` of one commit,
   then ``signoff run --release``, the hand-off views and this section's
   checksums. On rebuild-15's layout ``signoff run --release`` passed (30
-  passed, seven of seven planted faults caught).
+  passed, seven of seven planted faults caught); it was not run on
+  rebuild-16's.
 - The SRAM clock nets are still routed by the signal pass around the held
   clock wires, and the repeater step still leaves only clock-rule nets
   alone, so a layout can again meet rebuild-13's detour. Moving the SRAM
@@ -161,8 +180,8 @@ What is open:
   printed the fault's line, ``clock_spine_control1_net is above the leaf
   level but carries no rule``, and ``signoff run --release`` caught it on
   rebuild-15's layout.
-- The ECO rounds took 29 and 19 minutes on rebuild-15 (42 and 50 on
-  rebuild-13).
+- The ECO rounds took 35 and 36 minutes on rebuild-16 (29 and 19 on
+  rebuild-15, 42 and 50 on rebuild-13).
 
 Release 1.1
 -----------

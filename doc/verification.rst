@@ -414,8 +414,18 @@ of 10 ns give the same verdicts.
        is 31 cycles after the restart where the count wraps; shortest gap 40
        cycles in both swings, with 12,960 and 24,320 switch-cycles held;
        first turn-on 129 cycles after a ``PWM_DEADTIME`` 120 write began
+   * - ``+test=deadtime_write``
+     - pass
+     - 0.1 s
+     - jumps in cycles 1849 and 4001; the ``PWM_DEADTIME`` 40 write ran
+       from the next cycle to cycles 1865 and 4017, and the low side of
+       bridge 0 came on in cycles 1898 and 4050, 49 cycles after each jump
+       (sign-off's bench check in the CI run of 44eb712, and a hand build
+       of the bench with seeds 2 and 3). On the gate stage of 8d863fa a
+       hand build of the same run fails with 836 mismatches: the low sides
+       came on in cycles 2105 and 4258, 256 and 257 cycles after the jumps
 
-All eleven runs together take about 9 s on the RTL (8.4 s in the last bench
+All twelve runs together take about 9 s on the RTL (9.1 s in rebuild-16's bench
 check), and sign-off's bench check passes them all. The workload run shows no
 switch held by the deadtime, as the specification expects of smooth
 operation. Sign-off's coverage check measures 99.6% of the RTL's lines and

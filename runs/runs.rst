@@ -504,3 +504,12 @@ stage did not produce the figure.
      - 0
      - 0; SIGNOFF PASS (28 passed), own 0 failed; power 85.00 mW in the window
      - 88,723 / 62.2%
+   * - `rebuild-16 <rebuild_16_make_signoff.rst>`_
+     - 03a5ed5, clean clone; stopped in the ECO and went on from the tree stage at 8e5da7f
+     - ``make signoff SIGNOFF_ARGS=--record``
+     - +0.106 (sign-off)
+     - 0 (sign-off)
+     - +0.093 fast (sign-off)
+     - 0
+     - 0; SIGNOFF FAIL (26 passed; electrical, goals), own 0 failed; power 85.98 mW in the window
+     - 89,152 / 62.54%

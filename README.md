@@ -4,17 +4,16 @@
 has since gained the deadtime hold in the PWM gate stage, which releases 1.0
 and 1.1 lack (doc/release_notes.rst, Known defect of releases 1.0 and 1.1),
 and the loop datapath clock gate of the release 1.2 work. The layout of
-main's RTL, run rebuild-15, ends with
+main's RTL (03a5ed5), run rebuild-16, ends with
 
-    SIGNOFF PASS akita_cca: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL akita_cca (not signed off): 26 passed; failed: electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-and `own: 0 failed`, and it meets the power, setup and hold goals of the
-release 1.2 work (85.00 mW in the power window against 1.1's 104.97 mW).
-`signoff run --release` on the same layout passed too (30 passed, seven of
-seven planted faults caught). rebuild-15 is still not a release run: it was
-restarted from the tree stage after a flow fix, and signed off at a later
-commit that changes no input of a layout stage
-(runs/rebuild_15_make_signoff.rst). No release is cut from it.
+and `own: 0 failed`, so **main's layout is not signed off**. Two checks fail: `electrical` finds `u_hall.stage2_data[10]$_DFF_PN0_/D` at 0.811 ns of slew against 0.8 at the slow corner in both modes, on a net that the ECO's repeater step skipped because it compared pin names with and without the database's bracket escapes (fixed in 84d8853, not yet run on a layout), and the setup goal reads +0.106 ns against +0.15 ns, on the path from `u_loop.odd_select[0]` across the SRAM column to `u_sram_ref1.wdata_q[32]`. Both stand in signoff/pending.
+The earlier layout rebuild-15 (RTL of 8d863fa) passed sign-off but lacks
+the fix of the hold after a `PWM_DEADTIME` write. rebuild-16 is not a
+release run either: its first call stopped in the ECO on an antenna diode
+for a clock-rule net, and it went on from the tree stage after the flow fix
+8e5da7f (runs/rebuild_16_make_signoff.rst). No release is cut from it.
 
 The design counts as signed off only when one `make signoff` gives SIGNOFF
 PASS and every own check passes on that run. By that rule release 1.0
@@ -32,10 +31,10 @@ An APB4 port on its own clock configures the block and reads back the
 estimates. The block is built on IHP SG13G2 at 133 MHz for a 15-year
 continuous-duty grade, as one flat level with eight 64x64 SRAMs.
 
-![Final layout](runs/layout_r15.png)
+![Final layout](runs/layout_r16.png)
 
-The picture shows the final layout of run rebuild-15 (RTL of 8d863fa, flow
-of cab8aba), drawn from its GDS: standard cells in grey, the eight SRAMs in
+The picture shows the final layout of run rebuild-16 (RTL of 03a5ed5, flow
+of 8e5da7f), drawn from its GDS: standard cells in grey, the eight SRAMs in
 blue, the TopMetal1 supply straps in light yellow and the double-width clock
 wires in red. The control band is in the west, the column of SRAM pairs
 from the south edge with the estimator north of it, and the PWM band, with
@@ -52,23 +51,25 @@ been lifted twice:
 |---|---|---|---|
 | e58b494 | rtl/cca_loop.sv, rtl/akita_cca.sv | clock gate on the loop datapath | the power breakdown of rebuild-9 put 28.1 of 104.7 mW in the 2,249 ungated loop registers |
 | 82c1c3d, 8d863fa | rtl/cca_pkg.sv, rtl/cca_regs.sv, rtl/cca_pwm.sv, rtl/cca_pwm_group.sv | deadtime hold in the PWM gate stage | a load event that changed a duty word, or a carrier restart, could turn a switch on less than `PWM_DEADTIME` cycles after its partner turned off (specification, Gate commands) |
+| 03a5ed5 | rtl/cca_pwm_group.sv | a `PWM_DEADTIME` write clears every group's jump count | a failing test: after a `PWM_DEADTIME` write, a jump made under the old deadtime held a switch for up to 255 cycles longer than the rule (testbench `+test=deadtime_write`) |
 
 Releases 1.0 and 1.1 are built from the RTL of 26c7892. Release 1.2 was not
-cut, and its run rebuild-13 was built from the RTL of e58b494. The RTL on
-main, and of run rebuild-15, is that of 8d863fa. The outline was computed
+cut, and its run rebuild-13 was built from the RTL of e58b494. Run
+rebuild-15 was built from the RTL of 8d863fa. The RTL on main, and of run
+rebuild-16, is that of 03a5ed5. The outline was computed
 from the frozen netlist after scan insertion for 52% utilization and is
 fixed in the floorplan: the die is 2,042.88 x 1,459.08 um (2.981 mm2, ratio
 1.4001, long side east-west) and the core 2,012.16 x 1,428.84 um. The
-frozen netlist filled it to 51.92%, and main's netlist fills it to 52.93%
-(rebuild-15).
+frozen netlist filled it to 51.92%, and main's netlist fills it to 52.94%
+(rebuild-16).
 
 Every layout change is made by the flow from committed files; no ECO or
 metal-change script stands outside it.
 
 ## Targets and results
 
-Figures are from rebuild-15, the layout of main's RTL
-(runs/rebuild_15_make_signoff.rst). Its sign-off figures are in
+Figures are from rebuild-16, the layout of main's RTL
+(runs/rebuild_16_make_signoff.rst). Its sign-off figures are in
 runs/signoff.csv. Release 1.1's figures, from rebuild-9, are in
 doc/release_notes.rst.
 
@@ -76,37 +77,36 @@ doc/release_notes.rst.
 |---|---|---|---|
 | Sweep latency, beat 0 to row 7's shadow write | at most 145 cycles | 142 | sign-off `goals` |
 | Estimator rate | at most 24 cycles a coil | 24 | sign-off `goals` |
-| Bench runs on the RTL | all pass | 15 of 15 items (11 runs) | sign-off `bench` |
+| Bench runs on the RTL | all pass | 16 of 16 items (12 runs) | sign-off `bench` |
 | Coverage, lines and branches | at least 90% | 99.6% and 98.5% | sign-off `coverage` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30 and 20 of 20 | sign-off `mutants` |
-| Bench on the synthesized and final netlists | all pass | 22 of 22 | sign-off `gatesim` |
+| Bench on the synthesized and final netlists | all pass | 24 of 24 | sign-off `gatesim` |
 | Final netlist equal to the synthesized one and to the RTL | proved | pass | sign-off `equiv`, `rtl` |
-| Cells | the limit file's 66,000; sign-off allows 1.5 times that | 65,339 logic cells, 88,723 placed with tree, repair and port buffers | sign-off `size` |
+| Cells | the limit file's 66,000; sign-off allows 1.5 times that | 65,351 logic cells, 89,152 placed with tree, repair and port buffers | sign-off `size` |
 | Die area | 2,980,000 to 2,981,500 um2 | 2,980,725 um2 | sign-off `goals` |
-| Utilization, cells after scan plus SRAMs over the core | 52% +/- 3% | 52.93% (62.18% on the final layout) | own `floorplan_figures` |
-| Power in the window, typical corner | at most 94.47 mW | 85.00 mW | sign-off `goals` |
-| Setup, every mode and corner | at least +0.15 ns | +0.230 ns at the slow corner, functional mode | sign-off `slack`, `goals` |
-| Hold, every mode and corner | at least +0.05 ns | +0.095 ns (fast corner) | sign-off `slack`, `goals` |
-| Slew and capacitance | 0.8 ns, Liberty capacitance | none over; worst 0.752 ns at the slow corner | sign-off `electrical` |
+| Utilization, cells after scan plus SRAMs over the core | 52% +/- 3% | 52.94% (62.54% on the final layout) | own `floorplan_figures` |
+| Power in the window, typical corner | at most 94.47 mW | 85.98 mW | sign-off `goals` |
+| Setup, every mode and corner | at least +0.15 ns | +0.106 ns: goal missed (pending); the slack check passes | sign-off `slack`, `goals` |
+| Hold, every mode and corner | at least +0.05 ns | +0.093 ns (fast corner) | sign-off `slack`, `goals` |
+| Slew and capacitance | 0.8 ns, Liberty capacitance | none over; worst 0.811 ns at u_hall.stage2_data[10] D, slow corner: FAIL (sign-off `electrical`, pending) | sign-off `electrical` |
 | Fanout and port buffers | 8 loads, every port buffered | pass | sign-off `electrical` |
 | Routing, LVS, parasitics | no open or short | pass | sign-off `routing`, `lvs`, `parasitics` |
 | DRC | clean | no marker | sign-off `drc` |
-| Antennas, IR drop | clean, drop within 2% | pass; 0.33% drop | sign-off `antenna`, `ir` |
-| Clock skew at the ports, register clock slew at typical | 0.5 ns, 150 ps | pass; 0.092 ns; 85 ps | sign-off `clocks` |
+| Antennas, IR drop | clean, drop within 2% | pass; 0.30% drop | sign-off `antenna`, `ir` |
+| Clock skew at the ports, register clock slew at typical | 0.5 ns, 150 ps | pass; 0.244 ns; 146 ps | sign-off `clocks` |
 | Clock tree slew, every pin, mode and corner | at most 0.4 ns | pass | own `clock_slew` |
-| Clock nets above the leaf level on Metal4 and Metal5 at double width and spacing | every net, 0.42 um from other nets | pass; 644 of 644 nets, closest other net 0.426 um | own `clock_trunk` |
+| Clock nets above the leaf level on Metal4 and Metal5 at double width and spacing | every net, 0.42 um from other nets | pass; 641 of 641 nets | own `clock_trunk` |
 | Scan shift through all eight chains, four-state reset, no TopMetal2 | pass | pass (chains of 1,381 flops and 96) | own `scan_shift`, `four_state`, `topmetal2` |
-| Hand-off views read back at an integrating level | agree within 30 ps | pass, worst difference 16 ps | own `handoff_views` |
+| Hand-off views read back at an integrating level | agree within 30 ps | pass, worst difference 18 ps | own `handoff_views` |
 | Power breakdown against sign-off | within 1% | -0.28% | own `power_breakdown` |
 
 ## Status
 
-The verdict of rebuild-15 is
+The verdict of rebuild-16 is
 
-    SIGNOFF PASS akita_cca: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL akita_cca (not signed off): 26 passed; failed: electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-and the own checks end with `own: 0 failed`. signoff/pending is gone,
-because no check or goal is unmet.
+and the own checks end with `own: 0 failed`. signoff/pending lists the two slew items and the setup goal with their figures and causes.
 
 Closed on main since release 1.1:
 
@@ -116,15 +116,31 @@ Closed on main since release 1.1:
   commands). The testbench's `+test=deadtime` and its end-to-end check on
   all 256 commands fail on the PWM of release 1.1 and pass on main. The
   hold costs 2,960 logic cells and 293 flops (runs/rtl_01_deadtime_hold.rst).
+- Deadtime after a `PWM_DEADTIME` write. A jump made under the old
+  deadtime no longer holds a switch after the write, which itself holds
+  every group for the new deadtime (RTL of 03a5ed5). `+test=deadtime_write`
+  writes 40 after a jump made with 255 and with 0: on the gate stage of
+  8d863fa the low sides came on 256 cycles after the jump (836
+  mismatches), on main 49 cycles after it, as the model gives.
+- Specification, Carrier: outside the legal carrier settings the
+  specification no longer promises the deadtime, only that a leg never has
+  both switches on.
 
 Open:
 
+- rebuild-16 fails sign-off on the slew of one pin in two modes and on the
+  setup goal (+0.106 ns against +0.15), as signoff/pending gives with the
+  causes. The slew miss comes from a flow fault fixed in 84d8853, which has
+  not yet run on a layout; the setup goal needs about 0.05 ns on the select
+  net that spans the SRAM column. Main's layout needs a new run through
+  sign-off, or an ECO on rebuild-16's routed database as a scripted stage.
+- Main's flow differs from rebuild-16's in that repeater step (84d8853).
 - No release carries the deadtime hold yet; a release run of main is
   needed (one uninterrupted `make signoff` of one commit, then `signoff run
   --release` on it, the hand-off views and release notes).
 - The own `clock_trunk`, which failed on rebuild-13 where the ECO had
   buffered an SRAM clock net routed around the held clock wires, passes on
-  rebuild-15 because its four SRAM clock nets took 456 to 471 um. Nothing
+  rebuild-16 too, where the four ECO repeaters went on signal nets. Nothing
   in the flow keeps that route short, so a later layout can meet the same
   detour.
 - The clock groups are still balanced on the placement estimate (design
@@ -156,23 +172,23 @@ rebuild-13, a clean `make signoff SIGNOFF_ARGS=--record` of commit 28ed014
 
 and `own: 1 failed: clock_trunk`, so release 1.2 was not cut.
 
-| Figure | Goal | 1.1 (rebuild-9) | rebuild-13 | rebuild-15 |
-|---|---|---|---|---|
-| Power in the window | at most 94.47 mW | 104.97 mW | 82.85 mW | 85.00 mW |
-| Power over the whole workload | | 92.80 mW | 70.53 mW (power-2) | not measured |
-| Setup, every mode and corner | at least +0.15 ns | +0.334 ns | +0.303 ns | +0.230 ns |
-| Hold, every mode and corner | at least +0.05 ns | +0.097 ns | +0.099 ns | +0.095 ns |
-| Register clock slew at typical | at most 150 ps | 101 ps | 117 ps | 85 ps |
-| Registers behind a clock gate | | 31.8% | 55.2% | 53.5% |
-| Antenna rule | every net | pass | 1 net over (`mem_rdata[146]`, 270.59 against 200) | pass |
-| Own `clock_trunk` | pass | pass | fail on `clock_sram2_net` | pass |
+| Figure | Goal | 1.1 (rebuild-9) | rebuild-13 | rebuild-15 | rebuild-16 |
+|---|---|---|---|---|---|
+| Power in the window | at most 94.47 mW | 104.97 mW | 82.85 mW | 85.00 mW | 85.98 mW |
+| Power over the whole workload | | 92.80 mW | 70.53 mW (power-2) | not measured | not measured |
+| Setup, every mode and corner | at least +0.15 ns | +0.334 ns | +0.303 ns | +0.230 ns | +0.106 ns |
+| Hold, every mode and corner | at least +0.05 ns | +0.097 ns | +0.099 ns | +0.095 ns | +0.093 ns |
+| Register clock slew at typical | at most 150 ps | 101 ps | 117 ps | 85 ps | 146 ps |
+| Registers behind a clock gate | | 31.8% | 55.2% | 53.5% | 53.5% |
+| Antenna rule | every net | pass | 1 net over (`mem_rdata[146]`, 270.59 against 200) | pass | pass |
+| Own `clock_trunk` | pass | pass | fail on `clock_sram2_net` | pass | pass (641 nets) |
 
 rebuild-13's antenna miss was closed by the ECO's antenna buffer
-(flow/lib/eco_antenna.tcl), which rebuild-15's ECO ran with no violation
-left. Its `clock_trunk` miss came from an ECO slew repeater on
+(flow/lib/eco_antenna.tcl), which the ECOs of rebuild-15 and rebuild-16
+ran with no violation left. Its `clock_trunk` miss came from an ECO slew repeater on
 `clock_sram2_net`, whose route took 1,887 um around the held clock wires
-for pins about 400 um away. On rebuild-15 no SRAM clock net took such a
-detour, and no repeater went on a clock net.
+for pins about 400 um away. On rebuild-15 and rebuild-16 no SRAM clock net
+took such a detour, and no repeater went on a clock net.
 
 The corrected `clock_trunk` passes on release 1.1's layout with 568 of 568
 clock-rule nets (trunk-4), so 1.1 stays signed off.
@@ -189,7 +205,8 @@ the final stage and GDS 3 min, the hand-off views 5 min, `signoff run
 runs/rebuild_09_make_signoff.rst has the stage figures. rebuild-15, which
 was restarted once, took 2 h 0 min from synthesis to the hand-off views
 without its stopped first call, and 55 min for sign-off and the own checks
-(runs/rebuild_15_make_signoff.rst).
+(runs/rebuild_15_make_signoff.rst). rebuild-16 took about 1 h 25 min for its first call up to the ECO stop, and 2 h 45 min from the tree stage to the hand-off views (drc 2,982 s) in its second
+(runs/rebuild_16_make_signoff.rst).
 
 ## Release 1.1
 
