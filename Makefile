@@ -113,7 +113,7 @@ $(BUILD_DIR)/6_2_route.odb: $(STAMPS)/route.hash
 	ROUTE_PASS=clock $(OPENROAD) -log $(BUILD_DIR)/route_clock.log flow/lib/route.tcl
 	ROUTE_PASS=signal $(OPENROAD) -log $(BUILD_DIR)/route.log flow/lib/route.tcl
 
-# Timing ECO on the routed layout, in two rounds: the second repairs timing on the first one's extraction
+# Timing ECO on the routed layout, in three rounds: each later round repairs timing on the round before's extraction
 eco: $(BUILD_DIR)/6_3_eco.odb
 
 $(STAMPS)/eco.hash: $(BUILD_DIR)/6_2_route.odb flow/lib/eco.tcl flow/lib/eco_repeaters.tcl flow/lib/eco_antenna.tcl flow/lib/clock_route.tcl flow/lib/extract.tcl flow/akita_cca/clock.tcl \
@@ -123,6 +123,7 @@ $(STAMPS)/eco.hash: $(BUILD_DIR)/6_2_route.odb flow/lib/eco.tcl flow/lib/eco_rep
 $(BUILD_DIR)/6_3_eco.odb: $(STAMPS)/eco.hash
 	ECO_ROUND=1 $(OPENROAD) -log $(BUILD_DIR)/eco_1.log flow/lib/eco.tcl
 	ECO_ROUND=2 $(OPENROAD) -log $(BUILD_DIR)/eco_2.log flow/lib/eco.tcl
+	ECO_ROUND=3 $(OPENROAD) -log $(BUILD_DIR)/eco_3.log flow/lib/eco.tcl
 
 # Final database, DEF, netlist, parasitics and GDS
 final: $(BUILD_DIR)/6_final.gds

@@ -1,14 +1,14 @@
 # Timing, electrical and antenna ECO on the routed layout
 source flow/akita_cca/setup.tcl
 set eco_round $::env(ECO_ROUND)
-set eco_input [dict get {1 6_2_route 2 6_3_eco_1} $eco_round]
-set eco_output [dict get {1 6_3_eco_1 2 6_3_eco} $eco_round]
+set eco_input [dict get {1 6_2_route 2 6_3_eco_1 3 6_3_eco_2} $eco_round]
+set eco_output [dict get {1 6_3_eco_1 2 6_3_eco_2 3 6_3_eco} $eco_round]
 set stage eco_$eco_round
 set stage_input $build_dir/$eco_input.odb
 set session_corners {slow typ fast}
 source flow/lib/open_corners.tcl
 
-# The second round routes only a few nets, and runs on the session's threads
+# The later rounds route only a few nets, and run on the session's threads
 if {$eco_round == 1} {
     set_thread_count $route_thread_count
 }
@@ -191,7 +191,9 @@ proc upsize_slow_drivers {slew_limit margin rounds report} {
 # Each round resizes for slew and capacitance, then repairs setup in the functional mode, and hold in both modes
 # at every corner. Hold repair in the functional mode alone left the scan data pins at -0.087 ns at the fast corner
 # (run full-1), because the scan enable held low turns off their checks.
-# The second round repairs on the first round's extraction, which sees the first round's changes with their wires.
+# Each later round repairs on the round before's extraction, which sees that round's changes with their wires.
+# The third round exists because the second one judges its own new nets without parasitics (EST-0027): in
+# rebuild-16 its repeater on net21045 read +0.251 ns of setup before routing and -0.015 ns on the extraction.
 remove_fillers
 set before [snapshot]
 lift_clock_rules
