@@ -879,9 +879,9 @@ PWM group 5. Detailed routing has not been run on this result.
 Final layout
 ------------
 
-The ECO stage (``eco.tcl``) runs in two rounds. The first reads the route
-stage's database and its SPEF of the slow, typical and fast corner, and the
-second the first round's database and its extraction. Each round reads the
+The ECO stage (``eco.tcl``) runs in three rounds. The first reads the route
+stage's database and its SPEF of the slow, typical and fast corner, and each
+later round the database of the round before and its extraction. Each round reads the
 constraints again, so that the port budgets follow the extracted tree, and
 takes the fill out. Each round first resizes for slew and capacitance
 (``upsize_slow_drivers``): the driver of every net with a pin over 0.72 ns
@@ -923,7 +923,7 @@ extraction had no slew miss at the 0.8 ns limit in the functional mode, and
 layout failed electrical only on the pending row that the 7 pins had needed
 (setup +0.275 ns, hold +0.096 ns).
 
-Both rounds then repair setup with a
+Every round then repairs setup with a
 margin of 0.25 ns, because the nets that repair makes have no parasitics until
 they are routed and extracted (run eco-3 read +0.050 ns before its reroute and
 -0.222 ns on the extraction after it), and hold with a margin of 0.08 ns in both the functional
@@ -949,8 +949,8 @@ input, whose gate area is 0.7254 um2 against the mux input's 0.2262 um2.
 Trial t-13 ran the second round of rebuild-13 again with the buffer step
 (same input database): one buffer, 0 antenna violations left, 0 router
 markers, and the same slack on the flow's extraction (setup +0.160 ns slow,
-hold +0.080 ns fast). Each round then fills the rows again, writes its database (``6_3_eco_1.odb``, then
-``6_3_eco.odb``) and extracts it.
+hold +0.080 ns fast). Each round then fills the rows again, writes its database (``6_3_eco_1.odb``,
+``6_3_eco_2.odb``, then ``6_3_eco.odb``) and extracts it.
 
 The second round exists because the first round's repair is judged on
 parasitics that its own changes make stale. In run rebuild-2, which had the
@@ -964,6 +964,17 @@ sign-off then found setup met in every mode and corner, but 121 clock-rule
 nets open, because the router had torn them up in part. Up to rebuild-6 each
 round therefore routed all 568 clock-rule nets again whole, about 20 minutes
 a round. Held as special nets, they cannot be torn up.
+
+The third round exists for the same reason one step later. In rebuild-16 the
+first round's extraction read -0.201 ns on ``u_loop.odd_select[0]`` to
+``u_sram_ref1.wdata_q[32]``, whose select net spans the SRAM column to 16
+loads. The second round upsized its driver and put the repeater
+``eco_2_repeater_1`` on it, and judged the repeater's new nets without
+parasitics (EST-0027): it read +0.251 ns before routing, and its own
+extraction read -0.015 ns, which sign-off measured as +0.106 ns against the
++0.15 ns goal. The third round repairs on that extraction. It adds one more
+detailed-routing call of a few nets, about half an hour on rebuild-16's
+round times.
 
 ``finish.tcl`` writes ``6_final.odb``, ``6_final.def`` and the netlist
 ``6_final.v`` before any extraction, because extraction drops the router's
