@@ -513,3 +513,12 @@ stage did not produce the figure.
      - 0
      - 0; SIGNOFF FAIL (26 passed; electrical, goals), own 0 failed; power 85.98 mW in the window
      - 89,152 / 62.54%
+   * - `rebuild-17 <rebuild_17_make_signoff.rst>`_
+     - 03a5ed5 with the flow of c080f09, clean clone, one call
+     - ``make signoff SIGNOFF_ARGS=--record``
+     - +0.294 (sign-off)
+     - 0 (sign-off)
+     - +0.094 fast (sign-off)
+     - 0
+     - 0; SIGNOFF FAIL only on the three closed pending rows (removed after the run), own 0 failed; power 85.98 mW in the window
+     - 89,157 / 62.55%

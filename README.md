@@ -4,11 +4,18 @@
 has since gained the deadtime hold in the PWM gate stage, which releases 1.0
 and 1.1 lack (doc/release_notes.rst, Known defect of releases 1.0 and 1.1),
 and the loop datapath clock gate of the release 1.2 work. The layout of
-main's RTL (03a5ed5), run rebuild-16, ends with
+main's RTL (03a5ed5), run rebuild-17 (flow of c080f09, one uninterrupted
+`make signoff` of a clean clone), ends with
 
     SIGNOFF FAIL akita_cca (not signed off): 26 passed; failed: electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-and `own: 0 failed`, so **main's layout is not signed off**. Two checks fail: `electrical` finds `u_hall.stage2_data[10]$_DFF_PN0_/D` at 0.811 ns of slew against 0.8 at the slow corner in both modes, on a net that the ECO's repeater step skipped because it compared pin names with and without the database's bracket escapes (fixed in 84d8853, not yet run on a layout), and the setup goal reads +0.106 ns against +0.15 ns, on the path from `u_loop.odd_select[0]` across the SRAM column to `u_sram_ref1.wdata_q[32]`. Both stand in signoff/pending.
+and `own: 0 failed`. The only failed items were the three rows of
+signoff/pending that the run closed (`nothing fails under the pending row:
+remove the row`): setup is +0.294 ns against the +0.15 ns goal, and the worst
+data slew 0.761 ns against 0.8 (runs/rebuild_17_make_signoff.rst). The rows
+have been removed, but `signoff run` has not been run again since, so
+**main's layout is not yet signed off**: the next `make signoff` of main
+must print SIGNOFF PASS.
 The earlier layout rebuild-15 (RTL of 8d863fa) passed sign-off but lacks
 the fix of the hold after a `PWM_DEADTIME` write. rebuild-16 is not a
 release run either: its first call stopped in the ECO on an antenna diode
@@ -31,10 +38,10 @@ An APB4 port on its own clock configures the block and reads back the
 estimates. The block is built on IHP SG13G2 at 133 MHz for a 15-year
 continuous-duty grade, as one flat level with eight 64x64 SRAMs.
 
-![Final layout](runs/layout_r16.png)
+![Final layout](runs/layout_r17.png)
 
-The picture shows the final layout of run rebuild-16 (RTL of 03a5ed5, flow
-of 8e5da7f), drawn from its GDS: standard cells in grey, the eight SRAMs in
+The picture shows the final layout of run rebuild-17 (RTL of 03a5ed5, flow
+of c080f09), drawn from its GDS: standard cells in grey, the eight SRAMs in
 blue, the TopMetal1 supply straps in light yellow and the double-width clock
 wires in red. The control band is in the west, the column of SRAM pairs
 from the south edge with the estimator north of it, and the PWM band, with
@@ -69,7 +76,9 @@ metal-change script stands outside it.
 ## Targets and results
 
 Figures are from rebuild-16, the layout of main's RTL
-(runs/rebuild_16_make_signoff.rst). Its sign-off figures are in
+(runs/rebuild_16_make_signoff.rst). rebuild-17 (runs/rebuild_17_make_signoff.rst)
+replaces three of them: setup +0.294 ns (goal met), hold +0.094 ns and the worst
+data slew 0.761 ns (pass), and its own checks passed. Its sign-off figures are in
 runs/signoff.csv. Release 1.1's figures, from rebuild-9, are in
 doc/release_notes.rst.
 
@@ -102,11 +111,9 @@ doc/release_notes.rst.
 
 ## Status
 
-The verdict of rebuild-16 is
-
-    SIGNOFF FAIL akita_cca (not signed off): 26 passed; failed: electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
-
-and the own checks end with `own: 0 failed`. signoff/pending lists the two slew items and the setup goal with their figures and causes.
+The verdict of rebuild-17 is SIGNOFF FAIL only on the three pending rows
+that it closed, which are now removed, with `own: 0 failed` (see the top of
+this file). No `signoff run` has yet printed SIGNOFF PASS on it.
 
 Closed on main since release 1.1:
 
@@ -128,13 +135,14 @@ Closed on main since release 1.1:
 
 Open:
 
-- rebuild-16 fails sign-off on the slew of one pin in two modes and on the
-  setup goal (+0.106 ns against +0.15), as signoff/pending gives with the
-  causes. The slew miss comes from a flow fault fixed in 84d8853, which has
-  not yet run on a layout; the setup goal needs about 0.05 ns on the select
-  net that spans the SRAM column. Main's layout needs a new run through
-  sign-off, or an ECO on rebuild-16's routed database as a scripted stage.
-- Main's flow differs from rebuild-16's in that repeater step (84d8853).
+- A `make signoff` of main with the pending rows removed must print
+  SIGNOFF PASS before the layout counts as signed off. Main's testbench
+  has since gained three checks for the survivors of the mutant draws with
+  seeds 2 and 3 (doc/verification.rst); gatesim passed 24 of 24 with them on
+  rebuild-17's netlists (`signoff run --only gatesim`), but the whole run was
+  not repeated.
+- The ECO's third round took 1,096 s in rebuild-17, the three rounds
+  6,493 s together.
 - No release carries the deadtime hold yet; a release run of main is
   needed (one uninterrupted `make signoff` of one commit, then `signoff run
   --release` on it, the hand-off views and release notes).
@@ -145,10 +153,10 @@ Open:
   detour.
 - The clock groups are still balanced on the placement estimate (design
   review K3).
-- Sign-off's mutant draws with other seeds than the default leave survivors
-  outside the PWM (doc/verification.rst), and one mutant of the default
-  draw, `carrier_write` without its reset, survives and cannot change an
-  output.
+- Sign-off's mutant draws with seeds 2 and 3 leave three survivors that the
+  analysis in doc/verification.rst finds unable to change an output (not
+  proved), and one mutant of the default draw, `carrier_write` without its
+  reset, survives and cannot change an output.
 
 ## Release 1.2 work
 
