@@ -60,6 +60,13 @@ fix), ended with ``SIGNOFF FAIL akita_cca (not signed off): 26 passed; failed: e
 first call stopped in the ECO, and it went on from the tree stage after the
 flow fix 8e5da7f.
 
+Run rebuild-17, one uninterrupted ``make signoff`` of a clean clone of
+c080f09 (RTL of 03a5ed5, three ECO rounds), met every measured item and the
+three goals (setup +0.294 ns, hold +0.094 ns, power 85.98 mW) with ``own: 0
+failed``. Its verdict was SIGNOFF FAIL only on the three pending rows that it
+closed (runs/rebuild_17_make_signoff.rst). The rows are removed, and the run
+has not been repeated, so no release is cut from it yet.
+
 .. list-table::
    :header-rows: 1
 
