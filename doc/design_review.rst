@@ -200,11 +200,11 @@ shift through the tree of run ck-1. Runs are named as in the run table.
        routes of run ck-2, and 2.014 to 2.260 ns on those of rebuild-4,
        where the tree is balanced on the fitted clock-wire estimate. On the
        extracted routed layouts (``scripts/clock_groups.tcl``) they spread
-       1.809 to 1.980 ns on rebuild-6 and 1.816 to 1.953 ns on rebuild-9, whose clock wires
-       run on Metal4 and Metal5 only. Setup is met with that spread. A
-       balance on global-route parasitics inside the tree stage is the
-       planned fix; release 1.1 left the tree stage unchanged, so it is not
-       in.
+       1.809 to 1.980 ns on rebuild-6, 1.816 to 1.953 ns on rebuild-9 and
+       1.804 to 2.043 ns on rebuild-18, whose clock wires run on Metal4 and
+       Metal5 only. Setup and hold are met with that spread. A balance on
+       global-route parasitics inside the tree stage is the planned fix, and
+       it is not in.
      - open
    * - K4
      - Per-tap delay cells lie below the branch point of paths between taps,

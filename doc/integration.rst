@@ -7,29 +7,32 @@ constrain and test it, and describes the hand-off views. Ports and registers
 are specified in the interface specification, and the flow document derives
 the floorplan.
 
-The block is signed off by the project's sign-off command: run rebuild-9
-ended with ``SIGNOFF PASS akita_cca: 28 passed``, the six other checks not
-applying to a run that is not a release. The project's own checks all
-passed on it, including the layer check of the clock nets above the leaf
-level. The release notes give the run and the files of each release. The
-hand-off views and the figures in this note come from run rebuild-9 unless
-another run is named. Rebuild-9 is a clean ``make signoff
-SIGNOFF_ARGS=--record RUN_NAME=rebuild-9`` on a fresh clone of commit
-dffdf34, with an empty build folder and an empty home directory, run once
-without a restart. Setup is met by 0.334 ns at the slow corner and hold by
-0.097 ns at the fast corner, in both modes. The sign-off reports quoted here
-are those of rebuild-9, in ``build/signoff/akita_cca`` of its build folder.
+The block is signed off, as release 1.2. Run rebuild-18, one uninterrupted
+``make signoff SIGNOFF_ARGS=--record RUN_NAME=rebuild-18`` on a fresh clone
+of commit 1b7a0a5 (RTL of 03a5ed5, flow of c080f09) with an empty build
+folder and an empty home directory, ended with::
 
-``make handoff`` writes the figures of the run that it reads to
+    SIGNOFF PASS akita_cca: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+and the project's own checks all passed on it. ``signoff run --release`` then
+passed on the same layout. Setup is met by 0.294 ns at the slow corner and
+hold by 0.094 ns at the fast corner, in both modes. The hand-off views and
+the figures in this note come from rebuild-18 unless another run is named,
+and the sign-off reports quoted are those in ``build/signoff/akita_cca`` of
+its build folder.
+
+The release notes give the run and the files of each release. ``make
+handoff`` writes the figures of the run that it reads to
 ``runs/handoff_figures.txt``, and each table below names its run and source.
 
 Outline and pins
 ----------------
 
 The die is a rectangle of 2,042.88 x 1,459.08 um with the long side
-east-west (``outline`` in ``runs/handoff_figures.txt``, rebuild-9). The outline
-was fixed at RTL freeze (commit 26c7892), and the core lies 15.36 um inside it
-on the west and east edges and 15.12 um on the north and south edges.
+east-west (``outline`` in ``runs/handoff_figures.txt``, rebuild-18). The
+outline was fixed at RTL freeze (commit 26c7892), and the core lies 15.36 um
+inside it on the west and east edges and 15.12 um on the north and south
+edges.
 
 Every signal pin is a 0.2 um wide rectangle that reaches 1 um into the block
 from the outline. The pin table ``akita_cca_pins.csv`` gives each port's edge,
@@ -37,7 +40,7 @@ layer, centre (x and y in um from the lower left corner of the outline), size
 and order along its edge. Orders count from north to south on the west and
 east edges and from west to east on the north and south edges.
 
-.. list-table:: Pin edges on rebuild-9 (from ``akita_cca_pins.csv``)
+.. list-table:: Pin edges on rebuild-18 (from ``akita_cca_pins.csv``)
    :header-rows: 1
 
    * - Edge
@@ -79,7 +82,7 @@ Supply
 ------
 
 The supply pins are the block's TopMetal1 straps, 4 um wide, which run
-north-south over the full height of the outline. The abstract of rebuild-9
+north-south over the full height of the outline. The abstract of rebuild-18
 has 26 ``VDD`` straps from x = 72.06 um and 27 ``VSS`` straps from
 x = 34.26 um, each net at a pitch of 75.6 um. Feed them from the chip's
 TopMetal2 straps, which run east-west across the block, with TopVia2 at every
@@ -88,11 +91,11 @@ crossing.
 The static IR-drop figure of the block assumes ideal supplies at the
 crossings with TopMetal2 straps every 100 um, at y = 65.12 um and every 100 um
 above it (``signoff/akita_cca_power.toml``, written by
-``scripts/power_sources.tcl`` from the final grid). On that assumption rebuild-9
-measured a worst drop of 0.231% on ``VDD`` and 0.385% on ``VSS`` at the
-typical corner, against the block's share of 2%. The drop of the chip's grid
-to these points adds to the block's, so your share is 2% less the block's
-figure.
+``scripts/power_sources.tcl`` from the final grid). On that assumption
+sign-off measured a worst static drop on rebuild-18 of 0.200% (2.4 mV) on
+``VDD`` and 0.300% (3.6 mV) on ``VSS`` at the typical corner, against the
+block's share of 2%. The drop of the chip's grid to these points adds to the
+block's, so your share is 2% less the block's figure.
 
 Keep 5 um between TopMetal2 lines where one is wider than 5 um and they run
 side by side for more than 50 um (the kit's TM2.bR rule), in straps and
@@ -112,9 +115,9 @@ budgets count from), and the earliest and latest arrival (early and late
 delays with the grade's derates). The SRAM clock pins are left out, since
 they are clocked ahead of their channel registers on purpose (see the flow
 document). The shift mode gives the same figures as the functional mode on
-rebuild-9.
+rebuild-18.
 
-.. list-table:: Clock arrival on rebuild-9 (ns, from ``runs/handoff_figures.txt``)
+.. list-table:: Clock arrival on rebuild-18 (ns, from ``runs/handoff_figures.txt``)
    :header-rows: 1
 
    * - Clock
@@ -124,37 +127,38 @@ rebuild-9.
      - Latest
    * - ``clk_core``
      - slow
-     - 1.874
-     - 1.617
-     - 2.214
+     - 1.8904
+     - 1.6043
+     - 2.4447
    * - ``clk_core``
      - typical
-     - 1.198
-     - 1.033
-     - 1.419
+     - 1.2082
+     - 1.0168
+     - 1.5816
    * - ``clk_core``
      - fast
-     - 0.804
-     - 0.693
-     - 0.958
+     - 0.8103
+     - 0.6809
+     - 1.0946
    * - ``clk_apb``
      - slow
-     - 0.570
-     - 0.507
-     - 0.634
+     - 0.5781
+     - 0.5148
+     - 0.6474
    * - ``clk_apb``
      - typical
-     - 0.359
-     - 0.319
-     - 0.400
+     - 0.3635
+     - 0.3231
+     - 0.4082
    * - ``clk_apb``
      - fast
-     - 0.240
-     - 0.213
-     - 0.268
+     - 0.2425
+     - 0.2150
+     - 0.2725
 
-Sign-off extracts its own parasitics and gave mean arrivals of 1.874, 1.198
-and 0.8203 ns for ``clk_core`` at the three corners on rebuild-9.
+Sign-off extracts its own parasitics and gave mean arrivals on rebuild-18 of
+1.8908, 1.2088 and 0.8267 ns for ``clk_core`` and 0.5781, 0.3637 and
+0.2457 ns for ``clk_apb`` at the slow, typical and fast corners.
 
 Resets
 ------
@@ -163,10 +167,12 @@ Both resets are asynchronous and active low. Assert each for at least 80 ns.
 They may be asserted and released in any order, alone or together, because a
 reset of one domain leaves the other consistent. Each is released inside the
 block through its own two-stage synchronizer. After ``rst_core_n`` is
-released the block clears its SRAMs in 64 ``clk_core`` cycles, and
-``smp_ready`` and ``ref_ready`` stay low until that ends. An APB access to
-the core domain while it is in reset or clearing its SRAMs ends with
-``apb_pslverr``. Hold ``test_mode`` and ``scan_en`` low in operation.
+released the block initializes its eight SRAMs with 64 consecutive writes,
+and ``smp_ready`` and ``ref_ready`` rise after the 66th rising edge of
+``clk_core`` that follows the release. An APB access to the core's registers
+or memories while the core domain is in reset or initializing ends with
+``apb_pslverr`` and has no effect. Hold ``test_mode`` and ``scan_en`` low in
+operation.
 
 Port timing
 -----------
@@ -206,7 +212,7 @@ every output loaded with 10 fF. Minimum delays are 0 ns.
      - ``clk_core``
      - 3.8
      - 3.8
-   * - ``scan_*``, chains 0 to 6
+   * - ``scan_en``, ``test_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk_core``
      - 1.875 (func), 10.0 (shift)
      - 1.875 (func), 10.0 (shift)
@@ -215,6 +221,7 @@ every output loaded with 10 fF. Minimum delays are 0 ns.
      - 5.0 (func), 10.0 (shift)
      - 5.0 (func), 10.0 (shift)
 
+In shift mode the other ports keep these budgets against the 40 ns clocks.
 The resets are bounded by ``set_max_delay -ignore_clock_latency 7.5`` with no
 hold check, and so are both directions of every crossing between the clocks.
 
@@ -232,11 +239,12 @@ project's order, with these values worked out:
   register that the project's SDC counts from. As the timer does with a
   reference register, the late arrival is taken for ``-max`` and the early
   one for ``-min``, added for inputs and subtracted for outputs. For the
-  sample inputs at the slow corner on rebuild-9 this gives ``-max`` 3.0 +
-  2.053 = 5.053 ns and ``-min`` 0 + 1.694 = 1.694 ns.
+  sample inputs at the slow corner on rebuild-18 this gives ``-max`` 3.0 +
+  2.0758 = 5.0758 ns and ``-min`` 0 + 1.7050 = 1.7050 ns.
 * The derates and limits are those of ``grade.tcl``: cell delays 1.1235 late
-  (5% OCV times 7% aging) and 0.95 early, net delays 1.05 and 0.95, maximum
-  transition 0.8 ns on data and 0.4 ns on clock paths, and fanout 8.
+  (5% OCV times 7% aging) and 0.95 early, net delays 1.05 and 0.95, and
+  maximum transition 0.8 ns on data and 0.4 ns on clock paths. The fanout
+  limit of 8 is the project's own.
 * Clocks, uncertainties, case analysis, drivers, loads and exceptions are the
   project's, with their written reasons.
 
@@ -253,18 +261,15 @@ and ``scan_en`` high. Hold ``rst_core_n`` and ``rst_apb_n`` high during
 shift. With ``test_mode`` high the reset synchronizers are bypassed, and a
 low reset clears every flop with a reset on the chains.
 
-.. list-table:: Scan chains on rebuild-9 (``scan`` in ``runs/handoff_figures.txt``)
+.. list-table:: Scan chains on rebuild-18 (``scan`` in ``runs/handoff_figures.txt``)
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops each
-   * - 0 to 5
+   * - 0 to 6
      - ``clk_core``
-     - 1,339
-   * - 6
-     - ``clk_core``
-     - 1,340
+     - 1,381
    * - 7
      - ``clk_apb``
      - 96
@@ -272,9 +277,14 @@ low reset clears every flop with a reset on the chains.
 Power
 -----
 
-On the sustained workload of the testbench, rebuild-9 measured 92.80 mW at
-the typical corner. Of this, 67.69 mW is internal, 25.09 mW switching and
-0.02 mW leakage power, and the clock network takes 34.60 mW.
+On the sustained workload of the testbench, sign-off measured 85.98 mW on
+rebuild-18 at the typical corner. The window is 16 update periods of 1,667
+cycles (12.5 us) in the steady sweeps, from the end of the fourth sweep to
+the end of the twentieth (118,518.75 to 318,558.75 ns of the run). Of this,
+61.17 mW is internal, 24.80 mW switching and 0.02 mW leakage power. The
+clock network (its buffers, delay cells, clock gates and their nets, without
+the registers' clock pins) takes 32.37 mW. The activity comes from a
+simulation without cell delays, so glitch power is not included.
 
 Hand-off views
 --------------
@@ -286,10 +296,9 @@ with several corners loaded the fast model takes the slow clock-to-output.
 stage copies its manifest, with each file's SHA-256, the commit and the run,
 to ``runs/handoff_manifest.txt``. The commit is that of the checkout that ran
 the hand-off stage, with a note if its tree had changes, while the run name
-identifies the database. Rebuild-9's hand-off stage ran at commit dffdf34
-within ``make signoff``, with no change in its tree, and the committed
-manifest is the one it wrote. The views themselves are never
-committed.
+identifies the database. The hand-off stage of rebuild-18 ran at commit
+1b7a0a5 inside ``make signoff``, with no change in its tree, and the
+committed ``runs/handoff_manifest.txt`` is the manifest that it wrote. The views themselves are never committed.
 
 .. list-table::
    :header-rows: 1
@@ -335,17 +344,17 @@ The stage takes the time of writing out of the GDS and the SPEF
 (``flow/lib/handoff_repeatable.py``): the GDS's library and cell records get
 zero dates, as KLayout writes them with its timestamp option off, and each
 SPEF's ``*DATE`` a fixed text. The views of rebuild-5 and rebuild-6, two runs
-of the same flow from empty build folders, differed only in those dates, so with them taken
-out a rebuild of the same layout gives the same checksums.
+of the same flow from empty build folders, differed only in those dates, so
+with them taken out a rebuild of the same layout gives the same checksums.
 
-The netlist for simulation and timing keeps the antenna diodes (254 on
-rebuild-9), because the SPEF annotates their pins. ``write_abstract_lef`` gives
-the outline, the signal pins, the supply straps as pins and a full
+The netlist for simulation and timing keeps the antenna diodes (291 on
+rebuild-18), because the SPEF annotates their pins. ``write_abstract_lef``
+gives the outline, the signal pins, the supply straps as pins and a full
 obstruction on every layer that the block uses. The stage then drops the
 obstruction on TopMetal1, which covered the supply pins, drops the short
 copies of each strap end, marks the clock pins ``USE CLOCK`` and gives each
 signal pin the gate and diffusion area of the cells on its net, so that your
-antenna check sees them. Of the 762 signal pins of rebuild-9's abstract, 35
+antenna check sees them. Of the 762 signal pins of rebuild-18's abstract, 35
 reach no cell (``apb_pprot`` and ``ref_data[63:32]``, which the interface
 ignores) and get no area.
 
@@ -374,9 +383,9 @@ library), with slews and checks unchanged, as ``set_timing_derate
 and the early clock of the grade, and the hold arcs the reverse. Compared arc
 by arc with a model written from the graded Liberty alone, before the stage
 replaces the clock-to-output tables, the clock-to-output delays at 10 fF are
-1.119 to 1.126 times longer at the slow corner, and the setup and hold arcs
-0.172 ns and 0.226 ns larger on average (rebuild-9, ``model`` in
-``runs/handoff_figures.txt``).
+1.118 to 1.126 times longer at the slow corner, and the setup and hold arcs
+0.171 ns and 0.230 ns larger on average, over 2,026 arcs (rebuild-18,
+``model`` in ``runs/handoff_figures.txt``).
 
 The models differ from the plain output of ``write_timing_model`` in three
 ways:
@@ -398,8 +407,9 @@ ways:
   delay.
 
 The net derates are carried in the clock-to-output tables and not in the
-input checks. ``apb_prdata[31]`` and ``scan_out[7]`` share one net, so each
-was measured with the other at 10 fF.
+input checks. On rebuild-18 no two outputs share a net (``apb_prdata[31]``
+and ``scan_out[7]`` carry the same signal through separate output buffers),
+so each output was measured alone.
 
 Read-back check
 ---------------
@@ -417,7 +427,8 @@ mismatch in any of these comparisons:
   and order follow from its place.
 * The netlist and all six models have the abstract's ports. The netlist reads
   into Yosys (``hierarchy -check`` against the kit's cell and SRAM Liberty),
-  and the netlist with supplies differs from it only by fill cells.
+  and the netlist with supplies differs from it only by fill and decap
+  cells.
 * A wrapper that holds the block as a macro of its abstract and models is
   timed in OpenROAD against the plain SDC of each mode and corner. Each
   port's setup and hold slack is compared with the block's flat timing
@@ -427,8 +438,8 @@ mismatch in any of these comparisons:
   models are of the functional mode.
 
 The model and flat slacks must agree within 30 ps, which is 0.4% of the
-7.5 ns period. It covers these differences, which were measured on the
-earlier run final-1 and have not been measured again on rebuild-9:
+7.5 ns period. It covers these differences, which were measured on run
+final-1 and have not been measured again on rebuild-18:
 
 * The check arcs are scalars, taken at one input transition.
 * The scaled Liberty copies make the clock insertion delay up to 20 ps (about
@@ -438,12 +449,13 @@ earlier run final-1 and have not been measured again on rebuild-9:
 * The plain SDC and the flat run may pick different registers nearest the
   mean arrival, 7 ps apart at the slow corner.
 
-On the views of rebuild-9, in ``build/flow/handoff``, the check passed. It
+On the views of rebuild-18, in ``build/flow/handoff``, the check passed. It
 compared 1,448 port slacks in the functional mode and 34 in shift mode at each
-corner. The table gives the worst differences, model minus flat, with the
-port where each occurred.
+corner. The 35 inputs that reach no cell have no path and are left out. The
+table gives the largest differences, model minus flat, with the port where
+each occurred.
 
-.. list-table:: Worst model-minus-flat slack on rebuild-9 (ns, from ``handoff_views``)
+.. list-table:: Worst model-minus-flat slack on rebuild-18 (ns, from ``handoff_views``)
    :header-rows: 1
 
    * - Mode
@@ -452,33 +464,35 @@ port where each occurred.
      - Hold
    * - func
      - slow
-     - -0.020 (``ref_valid``)
-     - -0.012 (``hall_in_data[98]``)
+     - -0.015 (``apb_penable``)
+     - -0.007 (``hall_in_data[126]``)
    * - func
      - typical
-     - -0.017 (``ref_valid``)
-     - -0.015 (``ref_valid``)
+     - +0.011 (``hall_in_data[107]``)
+     - +0.003 (``scan_en``)
    * - func
      - fast
-     - +0.008 (``hall_in_data[120]``)
-     - +0.003 (``ref_ready``)
+     - +0.008 (``hall_in_data[98]``)
+     - +0.002 (``scan_out[3]``)
    * - shift
      - slow
-     - -0.006 (``scan_en``)
-     - -0.009 (``scan_in[0]``)
+     - +0.006 (``scan_in[0]``)
+     - -0.004 (``scan_in[1]``)
    * - shift
      - typical
-     - -0.012 (``scan_en``)
-     - +0.015 (``scan_out[0]``)
+     - +0.009 (``scan_in[0]``)
+     - +0.003 (``scan_en``)
    * - shift
      - fast
-     - +0.006 (``scan_in[0]``)
-     - +0.003 (``scan_out[0]``)
+     - +0.006 (``scan_in[1]``)
+     - +0.002 (``scan_out[3]``)
 
 On the views of run final-1, a copy in which ``gate_cmd[17]`` was moved one
 Metal3 track south in the abstract
 (``tests/cases/handoff_views/move_pin.py``) failed with two lines, against the
-GDS and against the pin table.
+GDS and against the pin table. Sign-off plants the same fault in its release
+run (``handoff_views_moved_pin``), and the check caught it there on the views
+of rebuild-18.
 
 The check does not compare the GDS with the netlist, which sign-off's LVS
 covers, and no LVS deck, SPEF reader or timer of a real chip has read the

@@ -1,19 +1,332 @@
 Release notes
 =============
 
-Release 1.1 of ``akita_cca`` is **signed off**: run rebuild-9, a clean
-``make signoff`` of commit dffdf34, ended with::
+Release 1.2 of ``akita_cca`` is signed off, and it is the release to
+integrate. Releases 1.0 and 1.1 carry a deadtime defect (see Known defect of
+releases 1.0 and 1.1), and release 1.0 was never signed off.
+
+Release 1.2
+-----------
+
+Release 1.2 holds every gate command by the specification's Gate commands
+rule and takes power out of the clock, on release 1.1's outline, floorplan,
+layers and grade. Run rebuild-18, a clean ``make signoff`` of commit
+1b7a0a5, ended with::
 
     SIGNOFF PASS akita_cca: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 and every one of the project's own checks passed on the same run
-(``own: 0 failed``), ``clock_trunk`` among them. Setup (+0.334 ns) and hold
-(+0.097 ns) are met in every mode and corner, with no slew, capacitance or
-fanout miss, no DRC marker and no open net, and every clock net above the
-leaf level runs on Metal4 and Metal5 at double width and spacing.
+(``own: 0 failed``). Setup (+0.294 ns) and hold (+0.094 ns) are met in every
+mode and corner, with no slew, capacitance or fanout miss, no DRC marker and
+no open net, and the power in the window is 85.98 mW against the goal of
+94.47 mW.
 
-Release 1.1 remains the signed-off release. The work on release 1.2 has
-not cut a release, for the reasons given in the next section.
+Release
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Version
+     - 1.2
+   * - RTL
+     - commit 03a5ed5
+   * - Flow and constraints
+     - commit c080f09
+   * - Layout
+     - run rebuild-18, ``make signoff SIGNOFF_ARGS=--record
+       RUN_NAME=rebuild-18`` on a fresh clone of commit 1b7a0a5 with an
+       empty build folder and an empty HOME, without a restart
+   * - Hand-off views
+     - ``make handoff`` inside the same run
+   * - Release commit
+     - the commit that adds this section; it differs from 1b7a0a5 only in
+       runs/, the documents and the README
+   * - Figures
+     - runs/signoff.csv, runs/rebuild_18_make_signoff.rst
+
+What changed against 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Deadtime. A switch never turns on until its partner has been off for
+  ``PWM_DEADTIME`` cycles, whatever moved its comparison: a load event, a
+  carrier restart, ``PWM_EN`` or a settings write. A ``PWM_DEADTIME``
+  write holds every group for the new deadtime. The hold costs 2,960 logic
+  cells and 293 flops (RTL of 82c1c3d, 8d863fa and 03a5ed5;
+  runs/rtl_01_deadtime_hold.rst).
+- Specification, Carrier. Outside the legal carrier settings the
+  specification promises only that a leg never has both switches on.
+- Loop clock gate. The 2,249 loop datapath registers are clocked through a
+  gate that opens on ``sweep_busy``, about 145 of every 1,667 cycles, with
+  one copy for each group of about 250 registers hung on the band spines
+  (RTL of e58b494).
+- Tree. Register sinks over 200 um from their leaf buffer get a sibling
+  ``sg13g2_buf_8`` of that buffer, and a leaf buffer whose sinks are all far
+  is moved to them.
+- Global route and ECO. Timing repair on the global routes runs outside an
+  incremental routing session and is followed by a new global route. The
+  ECO takes three rounds of setup, slew and hold repair, the third on the
+  second round's extraction. A gate that the diode rounds leave over the
+  antenna rule gets an ``sg13g2_buf_8`` beside it, and no repair may resize
+  or move a cell on a clock-rule net.
+- Sign-off configuration. A power window of 16 update periods in the
+  workload's steady sweeps, and goals on power (at most 94.47 mW, 90% of
+  release 1.1's 104.97 mW in the window, run power-1), setup (at least
+  +0.15 ns) and hold (at least +0.05 ns). A planted release fault strips the
+  clock rule from ``clock_spine_control1_net`` for ``clock_trunk``.
+- Testbench. ``+test=deadtime`` and ``+test=deadtime_write`` check the gate
+  commands against the model's deadtime rule, and the checks of
+  doc/verification.rst for the mutant survivors were added.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Sign-off figures are at the worst mode and corner, power at the typical
+corner in the window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (rebuild-9)
+     - 1.2 (rebuild-18)
+   * - Power in the window
+     - 104.97 mW (power-1)
+     - 85.98 mW
+   * - Setup
+     - +0.334 ns
+     - +0.294 ns
+   * - Hold
+     - +0.097 ns
+     - +0.094 ns
+   * - Register clock slew at the typical corner
+     - 101 ps
+     - 145 ps
+   * - Worst data slew
+     - within 0.8 ns
+     - 0.761 ns
+   * - Registers behind a clock gate
+     - 3,008 of 9,470
+     - 5,225 of 9,763
+   * - Logic cells and placed cells
+     - 62,433 and 85,014
+     - 65,351 and 89,157
+   * - Clock-rule nets, Metal4 and Metal5 at double width
+     - 568
+     - 641
+   * - ECO rounds
+     - two, 15 and 13 min
+     - three, 49, 41 and 18 min
+
+Views
+~~~~~
+
+``make handoff`` wrote the views into ``build/flow/handoff`` within the run,
+each corner in OpenROAD sessions of its own. runs/handoff_manifest.txt is the
+generated copy of their manifest with the full SHA-256 sums; the first 16
+digits are given here. The views are not committed. doc/integration.rst
+describes each view. The own check ``handoff_views`` read them back and
+passed: 762 of 762 pins agree, and the timing models' port slacks are within
+15 ps of flat timing (``apb_penable``, setup, slow corner), against a
+tolerance of 30 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256 (first 16 digits)
+   * - ``akita_cca.gds``
+     - 103,258,886
+     - ``4705e40d4c9d0f5e``
+   * - ``akita_cca.lef``
+     - 153,960
+     - ``aec98a04f0a5f091``
+   * - ``akita_cca.v``
+     - 10,822,110
+     - ``42a4058d609740e1``
+   * - ``akita_cca_fast_1p32V_m40C.spef``
+     - 97,369,773
+     - ``8ce0bd1aeb1aa111``
+   * - ``akita_cca_fast_1p32V_m40C_early.lib``
+     - 638,282
+     - ``1aa6e368ea216af2``
+   * - ``akita_cca_fast_1p32V_m40C_late.lib``
+     - 638,281
+     - ``d4dbc7960c8651ba``
+   * - ``akita_cca_figures.txt``
+     - 6,426
+     - ``701f5e4a4820cf8f``
+   * - ``akita_cca_func_fast_1p32V_m40C.sdc``
+     - 5,201
+     - ``f1f45c7eb6a0d5dc``
+   * - ``akita_cca_func_slow_1p08V_125C.sdc``
+     - 5,202
+     - ``ea8d8aaf598df87e``
+   * - ``akita_cca_func_typ_1p20V_25C.sdc``
+     - 5,199
+     - ``976901bbfcce0958``
+   * - ``akita_cca_pg.v``
+     - 20,364,387
+     - ``34a6104b848a4aff``
+   * - ``akita_cca_pins.csv``
+     - 58,513
+     - ``47bbb88c4c037d6c``
+   * - ``akita_cca_shift_fast_1p32V_m40C.sdc``
+     - 5,186
+     - ``76c6ad3959edaa5f``
+   * - ``akita_cca_shift_slow_1p08V_125C.sdc``
+     - 5,186
+     - ``3e7ab32be2ec00cf``
+   * - ``akita_cca_shift_typ_1p20V_25C.sdc``
+     - 5,184
+     - ``36d251319ac72e71``
+   * - ``akita_cca_slow_1p08V_125C.spef``
+     - 97,278,679
+     - ``4c41f4ff8b7962bd``
+   * - ``akita_cca_slow_1p08V_125C_early.lib``
+     - 638,315
+     - ``480f1c10c03feca6``
+   * - ``akita_cca_slow_1p08V_125C_late.lib``
+     - 638,314
+     - ``39037fee9902ff52``
+   * - ``akita_cca_typ_1p20V_25C.spef``
+     - 97,296,116
+     - ``ceb20a7d2fbc887b``
+   * - ``akita_cca_typ_1p20V_25C_early.lib``
+     - 638,313
+     - ``6bb5c6e99ca47a14``
+   * - ``akita_cca_typ_1p20V_25C_late.lib``
+     - 638,312
+     - ``f64a3444c619e4dd``
+
+What sign-off leaves unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off prints a note wherever a check leaves something out. These are the
+notes of rebuild-18, with what covers each item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Note
+     - What covers it
+   * - ``structure``
+     - 35 inputs that are listed are not read
+     - The configuration lists them (``apb_pprot`` and bits 63:32 of
+       ``ref_data``), which the interface defines as ignored. Nothing else
+       checks them.
+   * - ``equiv``, ``rtl``
+     - compared only with ``scan_en`` = 0, and the eight ``scan_out``
+       outputs are not compared
+     - The own ``scan_shift`` shifts every chain of the final netlist with
+       ``scan_en`` = 1. Capture through the scan muxes is not checked.
+   * - ``rtl``
+     - not a full proof: 3 of 32,059 compare points (``u_loop.vlim_c7[16]``,
+       ``u_recip.accumulator[15]``, ``u_recip.vlim[16]``) rest on 20,000
+       random cycles
+     - ``gatesim`` runs the bench on the synthesized and the final netlist.
+       No proof covers these three points.
+   * - ``electrical``
+     - antenna diodes count as capacitance, not as fanout
+     - Nothing.
+   * - ``crossings``
+     - the shift mode is not searched; an input that the SDC times against
+       a clock is taken as synchronous unless a crossing names it; structure
+       only, with Gray coding, pulse widths and the data's stability left to
+       the bench
+     - The bench runs APB traffic on its own clock with resets in mid-traffic
+       (doc/verification.rst) at one clock ratio. Gray coding and pulse
+       widths are checked by nothing.
+   * - ``corners``
+     - the kit's extraction rules are nominal only, and the slow and fast
+       corners scale their capacitance by 1.12 and 0.88
+     - Nothing. The flow's extraction uses the same scaling.
+   * - ``coverage``
+     - 7 points in constant functions, or in code that constants switch off,
+       are not counted
+     - Nothing. Constants keep these points from changing.
+   * - ``constrained``
+     - ``rst_apb_n`` and ``rst_core_n`` are timed by ``set_max_delay`` alone,
+       with no port budget
+     - The reset crossings are declared and pass ``crossings``.
+       doc/integration.rst gives the chip the 7.5 ns bound to meet.
+   * - ``routing``
+     - the router's checker skips some ``LEF58_ENCLOSURE`` rules
+     - ``drc`` runs the kit's deck on the GDS and passed.
+   * - ``routing``
+     - nets with a non-default rule are held to the LEF's spacing, not to
+       the rule's
+     - The own ``clock_trunk`` measures the rule's 0.42 um on every Metal4
+       and Metal5 clock-rule segment and passed.
+   * - ``power``
+     - activity comes from a run without cell delays, so glitch power is
+       left out, and is counted from 118,519 to 318,559 ns of the run
+     - Nothing. The window is the configuration's.
+   * - ``ir``
+     - static, with ideal supplies at the 364 ``VDD`` and 378 ``VSS`` points
+       of power.sources
+     - Nothing at the block. The chip's grid and pads set the real drop.
+   * - ``lvs``, ``drc``
+     - the SRAM is a black box, not checked inside
+     - The kit's SRAM layout is used as delivered. Nothing checks inside it.
+   * - ``drc``
+     - density is not checked
+     - Nothing at the block. Density fill is left to the chip.
+   * - ``mutants``
+     - 17 mutants set aside by rule, without proof, and redrawn; each
+       changes only a RAM's idle pins, unused reads, the order of words, or
+       scan mode. One survivor: ``u_regs.carrier_write`` is never reset
+     - Nothing beyond the rule. doc/verification.rst argues that the
+       survivor cannot change an output. That is not a proof.
+   * - ``goals``
+     - the design's claimed sweep latency (142 cycles) is not judged
+     - The run itself measures 142 cycles, within the limit of 145.
+   * - ``faults`` (release run)
+     - the project is over 3 GB, so the faults' copies lack 32 built files
+       of over 1 MB
+     - All seven faults were caught with the files that their copies held.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run --release`` ran once on rebuild-18's layout, in the run's
+clone at commit 1b7a0a5, beside the run's own sign-off, from 18:30 to 18:57::
+
+    SIGNOFF PASS akita_cca: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+All seven planted faults were caught, ``clock_trunk_stripped_rule`` among
+them, and the record check found rebuild-18's figures equal to
+runs/signoff.csv.
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure (run rebuild-18)
+     - State
+   * - Clock group balance (design review K3)
+     - 49 tap and gate group means, 1.804 to 2.043 ns at the slow corner
+       (``scripts/clock_groups.tcl`` on the final layout)
+     - The tree is balanced on the placement estimate. The planned balance
+       on global-route parasitics is not in. Setup and hold are met with
+       the spread.
+   * - SRAM clock nets
+     - ``clock_trunk`` passes on 641 of 641 nets
+     - The signal pass routes them around the held clock wires, and nothing
+       keeps that route short. A long detour that an ECO repeater then
+       breaks would fail ``clock_trunk``, as it did on the trial layout
+       rebuild-13 (runs/rebuild_13_make_signoff.rst).
+   * - Mutant survivors of the draws with seeds 2 and 3
+     - three survivors
+     - doc/verification.rst argues that none can change an output. That is
+       not a proof.
 
 Known defect of releases 1.0 and 1.1
 ------------------------------------
@@ -24,174 +337,21 @@ event changes a duty word or a ``carrier_sync`` restart moves the carrier.
 Both releases set each switch straight from its threshold comparison, which
 gives the deadtime only while the word and the triangle move smoothly. If
 you integrate either release, the gate drivers must enforce the deadtime
-themselves. Main holds each switch off until its partner has
-been off for the deadtime, by the rule of the specification's Gate commands
-(RTL of 03a5ed5), and no release carries it yet.
-
-Release 1.2 work
-----------------
-
-Release 1.2 is to take power out of the clock on release 1.1's outline,
-floorplan, layers and grade, with the goals that the sign-off configuration
-now carries: at most 94.47 mW in the power window (90% of release 1.1's
-104.97 mW there, run power-1), setup at least +0.15 ns and hold at least
-+0.05 ns in every mode and corner. The own ``power_breakdown`` chose the
-lever: the loop datapath took 28.1 of the window's 104.7 mW with none of its
-2,249 registers gated, although it works in about 145 of every 1,667
-cycles. It now has a clock gate on ``sweep_busy`` (commit e58b494), hung on
-the band spines in place of taps.
-
-The release run rebuild-13, a clean ``make signoff SIGNOFF_ARGS=--record``
-of commit 28ed014 (runs/rebuild_13_make_signoff.rst), ended with::
-
-    SIGNOFF FAIL akita_cca (not signed off): 27 passed; failed: antenna; not applicable: lock, frozen, rebuilt, levels, faults, record
-
-and ``own: 1 failed: clock_trunk``, so no release was cut from it. The
-earlier candidate, trial g-6 of commit 505c6b5, had failed the register
-clock slew at two pins (runs/gate_03_signoff_g6.rst); the far-sink siblings
-of commit 18dfefb closed that on rebuild-13. Run rebuild-15, the layout of
-main's RTL with the deadtime hold, passed sign-off and every own check with
-the three goals met (runs/rebuild_15_make_signoff.rst). It is not a release
-run, because it was restarted from the tree stage after the flow fix
-cab8aba and signed off at a later commit. Run rebuild-16, the layout of
-main's RTL of 03a5ed5 (the deadtime hold with the ``PWM_DEADTIME`` write
-fix), ended with ``SIGNOFF FAIL akita_cca (not signed off): 26 passed; failed: electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record`` and ``own: 0 failed``
-(runs/rebuild_16_make_signoff.rst). It is not a release run either: its
-first call stopped in the ECO, and it went on from the tree stage after the
-flow fix 8e5da7f.
-
-Run rebuild-17, one uninterrupted ``make signoff`` of a clean clone of
-c080f09 (RTL of 03a5ed5, three ECO rounds), met every measured item and the
-three goals (setup +0.294 ns, hold +0.094 ns, power 85.98 mW) with ``own: 0
-failed``. Its verdict was SIGNOFF FAIL only on the three pending rows that it
-closed (runs/rebuild_17_make_signoff.rst). The rows are removed, and the run
-has not been repeated, so no release is cut from it yet.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Goal or limit
-     - 1.1 (rebuild-9)
-     - Candidate (g-6)
-     - rebuild-13
-     - rebuild-15
-     - rebuild-16
-   * - Power in the window
-     - at most 94.47 mW
-     - 104.97 mW
-     - 82.90 mW
-     - 82.85 mW
-     - 85.00 mW
-     - 85.98 mW
-   * - Power over the whole workload
-     - 
-     - 92.80 mW
-     - not measured
-     - 70.53 mW (power-2)
-     - not measured
-     - not measured
-   * - Clock network with the register clock pins (own ``power_breakdown``)
-     - 
-     - 75.6 mW
-     - 58.5 mW
-     - 58.5 mW
-     - 61.3 mW
-     - 61.8 mW
-   * - Setup, every mode and corner
-     - at least +0.15 ns
-     - +0.334 ns
-     - +0.233 ns
-     - +0.303 ns
-     - +0.230 ns
-     - +0.106 ns
-   * - Hold, every mode and corner
-     - at least +0.05 ns
-     - +0.097 ns
-     - +0.076 ns
-     - +0.099 ns
-     - +0.095 ns
-     - +0.093 ns
-   * - Register clock slew at the typical corner
-     - at most 150 ps
-     - 101 ps
-     - 272 ps at 2 pins
-     - 117 ps
-     - 85 ps
-     - 146 ps
-   * - Registers behind a clock gate
-     - 
-     - 3,008 of 9,470
-     - 5,225 of 9,470
-     - 5,225 of 9,470
-     - 5,225 of 9,763
-     - 5,225 of 9,763
-   * - Delay cells and hold buffers
-     - 
-     - 55 and 555
-     - 94 and 893
-     - 94 and 881
-     - 62 and 655
-     - 71 and 725
-   * - Clock-rule nets, Metal4 and Metal5 at double width
-     - 
-     - 568 nets, 49,041 and 47,821 um (trunk-4)
-     - not measured
-     - 632 nets, 56,535 and 53,465 um
-     - 644 nets, 60,988 and 52,724 um
-     - 641 nets, 61,620 and 58,658 um
-   * - Antenna rule (sign-off)
-     - every net
-     - pass
-     - pass
-     - 1 net over
-     - pass
-     - pass
-   * - Own ``clock_trunk``
-     - pass
-     - pass (trunk-4)
-     - not run
-     - fail on ``clock_sram2_net``
-     - pass
-     - pass (641 nets)
-
-rebuild-13's antenna miss, ``mem_rdata[146]`` at a Metal2 ratio of 270.59
-after three diode rounds, is closed by the ECO's antenna buffer
-(``flow/lib/eco_antenna.tcl``), which ran in the ECOs of rebuild-15 and
-rebuild-16. Its
-``clock_trunk`` miss came from an ECO slew repeater on ``clock_sram2_net``,
-the leaf net from an SRAM clock buffer to two SRAM clock pins, which the
-signal pass had routed in 1,887 um around the held clock wires. On
-rebuild-15 the four SRAM clock nets took 456 to 471 um and no repeater went
-on a clock net; on rebuild-16 the ECO's four repeaters went on signal nets.
-
-What is open:
-
-- A release run of main: one uninterrupted ``make signoff`` of one commit,
-  then ``signoff run --release``, the hand-off views and this section's
-  checksums. On rebuild-15's layout ``signoff run --release`` passed (30
-  passed, seven of seven planted faults caught); it was not run on
-  rebuild-16's.
-- The SRAM clock nets are still routed by the signal pass around the held
-  clock wires, and the repeater step still leaves only clock-rule nets
-  alone, so a layout can again meet rebuild-13's detour. Moving the SRAM
-  clock buffers to their pins (trial sram-1) was judged worse at global
-  route (setup -0.388 ns, fast hold -0.103 ns after antenna repair, against
-  -0.013 and -0.003 ns) and not taken (runs/sram_01_buffer_at_pins.rst).
-- The clock group balance on global-route parasitics (design review K3) is
-  still not in.
-- The configuration plants a release fault for ``clock_trunk``
-  (``clock_trunk_stripped_rule``: ``tests/cases/clock_trunk/strip_rule.tcl``
-  takes the rule off ``clock_spine_control1_net``). Run by hand with the
-  configuration's build and command on rebuild-13's final layout, the check
-  printed the fault's line, ``clock_spine_control1_net is above the leaf
-  level but carries no rule``, and ``signoff run --release`` caught it on
-  rebuild-15's layout.
-- The ECO rounds took 35 and 36 minutes on rebuild-16 (29 and 19 on
-  rebuild-15, 42 and 50 on rebuild-13).
+themselves. Release 1.2 does not have the defect.
 
 Release 1.1
 -----------
+
+Run rebuild-9, a clean ``make signoff`` of commit dffdf34, ended with::
+
+    SIGNOFF PASS akita_cca: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+and every one of the project's own checks passed on the same run
+(``own: 0 failed``), ``clock_trunk`` among them. Setup (+0.334 ns) and hold
+(+0.097 ns) are met in every mode and corner, with no slew, capacitance or
+fanout miss, no DRC marker and no open net, and every clock net above the
+leaf level runs on Metal4 and Metal5 at double width and spacing. Release
+1.1 has the deadtime defect described above.
 
 Release
 ~~~~~~~
@@ -296,9 +456,9 @@ Views
 ~~~~~
 
 ``make handoff`` wrote the views into ``build/flow/handoff`` within the run,
-each corner in OpenROAD sessions of its own. runs/handoff_manifest.txt is the
-generated copy of their manifest with the full SHA-256 sums; the first 16
-digits are given here. The views are not committed. The own check
+each corner in OpenROAD sessions of its own. Their manifest, with the full
+SHA-256 sums, is runs/handoff_manifest.txt at the release commit 9adb119;
+the first 16 digits are given here. The views are not committed. The own check
 ``handoff_views`` read them back and passed: 762 of 762 pins agree, and the
 timing models' port slacks are within 20 ps of flat timing (``ref_valid``,
 setup), against a tolerance of 30 ps.
@@ -376,84 +536,9 @@ setup), against a tolerance of 30 ps.
 What sign-off leaves unchecked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off prints a note wherever a check leaves something out. These are the
-notes of rebuild-9, with what covers each item.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Note
-     - What covers it
-   * - ``structure``
-     - 35 inputs that are listed are not read
-     - The configuration lists them (``apb_pprot`` and bits 63:32 of
-       ``ref_data``), which the interface defines as ignored. Nothing else
-       checks them.
-   * - ``equiv``, ``rtl``
-     - compared only with ``scan_en`` = 0, and the eight ``scan_out``
-       outputs are not compared
-     - The own ``scan_shift`` shifts every chain of the final netlist with
-       ``scan_en`` = 1. Capture through the scan muxes is not checked.
-   * - ``rtl``
-     - not a full proof: 3 of 31,180 compare points (``u_loop.vlim_c7[16]``,
-       ``u_recip.accumulator[15]``, ``u_recip.vlim[16]``) rest on 20,000
-       random cycles
-     - ``gatesim`` runs the bench on the synthesized and the final netlist.
-       No proof covers these three points.
-   * - ``electrical``
-     - antenna diodes count as capacitance, not as fanout
-     - Nothing.
-   * - ``crossings``
-     - the shift mode is not searched; an input that the SDC times against
-       a clock is taken as synchronous unless a crossing names it; structure
-       only, with Gray coding, pulse widths and the data's stability left to
-       the bench
-     - The bench runs APB traffic on its own clock with resets in mid-traffic
-       (doc/verification.rst) at one clock ratio. Gray coding and pulse
-       widths are checked by nothing.
-   * - ``corners``
-     - the kit's extraction rules are nominal only, and the slow and fast
-       corners scale their capacitance by 1.12 and 0.88
-     - Nothing. The flow's extraction uses the same scaling.
-   * - ``coverage``
-     - 7 points in constant functions, or in code that constants switch off,
-       are not counted
-     - Nothing. Constants keep these points from changing.
-   * - ``constrained``
-     - ``rst_apb_n`` and ``rst_core_n`` are timed by ``set_max_delay`` alone,
-       with no port budget
-     - The reset crossings are declared and pass ``crossings``.
-       doc/integration.rst gives the chip the 7.5 ns bound to meet.
-   * - ``routing``
-     - the router's checker skips some ``LEF58_ENCLOSURE`` rules
-     - ``drc`` runs the kit's deck on the GDS and passed.
-   * - ``routing``
-     - nets with a non-default rule are held to the LEF's spacing, not to
-       the rule's
-     - The own ``clock_trunk`` measures the rule's 0.42 um on every Metal4
-       and Metal5 clock-rule segment and passed.
-   * - ``power``
-     - activity comes from a run without cell delays, so glitch power is
-       left out
-     - Nothing.
-   * - ``ir``
-     - static, with ideal supplies at the feed points of power.sources
-     - Nothing at the block. The chip's grid and pads set the real drop.
-   * - ``lvs``, ``drc``
-     - the SRAM is a black box, not checked inside
-     - The kit's SRAM layout is used as delivered. Nothing checks inside it.
-   * - ``drc``
-     - density is not checked
-     - Nothing at the block. Density fill is left to the chip.
-   * - ``mutants``
-     - 17 mutants set aside by rule, without proof, and redrawn; each
-       changes only a RAM's idle pins, unused reads, the order of words, or
-       scan mode
-     - Nothing beyond the rule.
-   * - ``goals``
-     - the design's claimed sweep latency (142 cycles) is not judged
-     - The run itself measures 142 cycles, within the limit of 145.
+The notes of rebuild-9, with what covers each item, are in these notes at
+the release commit 9adb119. They are the kinds listed for release 1.2, with
+3 of 31,180 ``rtl`` compare points resting on random cycles.
 
 Release bars
 ~~~~~~~~~~~~
@@ -482,8 +567,8 @@ Open items
        tree stage unchanged. Setup and hold are met with the spread.
    * - A planted fault for ``clock_trunk``
      - none among the six release faults
-     - The check passes now, so a fault would fit it, but the configuration
-       was not changed in this release. Its two bad inputs in
+     - The check passed, so a fault would have fitted it, but the
+       configuration was not changed in that release. Its two bad inputs in
        ``tests/cases/clock_trunk`` show it failing.
 
 Known weaknesses at release: each ECO round took 13 to 15 minutes, most of
@@ -536,9 +621,9 @@ Views
 ~~~~~
 
 ``make handoff`` wrote the views into ``build/flow/handoff``, each corner in
-OpenROAD sessions of its own. runs/handoff_manifest.txt is the generated
-copy of their manifest with the full SHA-256 sums; the first 16 digits are
-given here. The views are not committed. doc/integration.rst describes each
+OpenROAD sessions of its own. Their manifest, with the full SHA-256 sums,
+is runs/handoff_manifest.txt at the release commit 19e310e; the first 16
+digits are given here. The views are not committed. doc/integration.rst describes each
 view and how it was read back.
 
 .. list-table::

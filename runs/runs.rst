@@ -522,3 +522,12 @@ stage did not produce the figure.
      - 0
      - 0; SIGNOFF FAIL only on the three closed pending rows (removed after the run), own 0 failed; power 85.98 mW in the window
      - 89,157 / 62.55%
+   * - `rebuild-18 <rebuild_18_make_signoff.rst>`_
+     - 1b7a0a5 (RTL of 03a5ed5, flow of c080f09), clean clone, one call
+     - ``make signoff SIGNOFF_ARGS=--record``, then ``signoff run --release``
+     - +0.294 (sign-off)
+     - 0 (sign-off)
+     - +0.094 fast (sign-off)
+     - 0
+     - 0; SIGNOFF PASS (28 passed), own 0 failed; release bars passed (30 passed, 7 of 7 faults); power 85.98 mW in the window; release 1.2
+     - 89,157 / 62.55%
