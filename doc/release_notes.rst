@@ -42,8 +42,8 @@ Release
    * - Hand-off views
      - ``make handoff`` inside the same run
    * - Release commit
-     - the commit that adds this section; it differs from 1b7a0a5 only in
-       runs/, the documents and the README
+     - 52b90ee, which differs from 1b7a0a5 only in runs/, the documents and
+       the README
    * - Figures
      - runs/signoff.csv, runs/rebuild_18_make_signoff.rst
 

@@ -33,13 +33,13 @@ from that run, and its hand-off views are the ones to integrate.
 | Version | Commit | RTL | Flow | Run | Sign-off |
 |---|---|---|---|---|---|
 | Main | head of main | 03a5ed5 | c080f09 | rebuild-18, clone of 1b7a0a5 | SIGNOFF PASS, own 0 failed |
-| Release 1.2 | the commit that adds its release notes | 03a5ed5 | c080f09 | rebuild-18, clone of 1b7a0a5 | SIGNOFF PASS, release bars passed, own 0 failed |
+| Release 1.2 | 52b90ee | 03a5ed5 | c080f09 | rebuild-18, clone of 1b7a0a5 | SIGNOFF PASS, release bars passed, own 0 failed |
 | Release 1.1 | 9adb119 | 26c7892 | dffdf34 | rebuild-9, clone of dffdf34 | SIGNOFF PASS, release bars passed, own 0 failed |
 | Release 1.0 | 19e310e | 26c7892 | 1b38f17 | rebuild-6, clone of 966d0ad | SIGNOFF PASS and release bars passed, but own `clock_trunk` failed, so not signed off |
 
 RTL and Flow name the last commit before the run that changed the RTL, and
-the flow scripts, Makefile or constraints. Release 1.2's commit differs from
-1b7a0a5 only in runs/, the documents and the README. Releases 1.0 and 1.1 let a switch turn on less
+the flow scripts, Makefile or constraints. Release 1.2's commit, 52b90ee, differs
+from 1b7a0a5 only in runs/, the documents and the README. Releases 1.0 and 1.1 let a switch turn on less
 than `PWM_DEADTIME` cycles after its partner turned off, after a load event
 or a carrier restart (doc/release_notes.rst, Known defect of releases 1.0
 and 1.1). Release 1.2 holds every switch by the specification's Gate
